@@ -24,7 +24,8 @@ define stamp
 endef
 
 # Synthesis
-# Each level depends on the RTL files that its design file lists.
+# Each level depends on the RTL files that its design file lists, in their
+# order, and not on the rest of the design file (the bench's runs).
 rtl_files = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
 DESIGN_uwt_port := designs/uwt_port.json
 DESIGN_uwt_top := design.json
@@ -37,8 +38,8 @@ synth: $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 $(addprefix synth-,$(LEVELS)): synth-%: build/%/1_synth.v
 
 .SECONDEXPANSION:
-build/%/1_synth.md5: $$(RTL_$$*) $$(DESIGN_$$*) $(SYNTH_SCRIPTS) FORCE
-	$(call stamp,ASAP7_USE_VT=$(ASAP7_USE_VT))
+build/%/1_synth.md5: $$(RTL_$$*) $(SYNTH_SCRIPTS) FORCE
+	$(call stamp,ASAP7_USE_VT=$(ASAP7_USE_VT) $(RTL_$*))
 
 build/%/1_synth.v: build/%/1_synth.md5
 	@mkdir -p build/$*/logs

@@ -141,7 +141,8 @@
       "+test=config",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=repeats"
     ]
   },
   "spec": "doc/interface.rst",

@@ -71,7 +71,8 @@
       "+test=config",
       "+test=latency",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=repeats"
     ],
     "instance": "dut.u_port_0"
   },

@@ -522,7 +522,8 @@ Verification
 
 The message protocol and the bank pipeline are checked in Murphi before the RTL of the directory and hold paths, and ``make model`` runs both models (``uwt_messages`` and ``uwt_bank_pipeline``).
 The testbench is written from the Interface specification and this plan, checks every port against a reference model, and runs each reset alone in mid-traffic with an access in the first cycle after it ends.
-Its runs are ``test=workload``, ``holds``, ``skew``, ``loss``, ``bank``, ``core_reset``, ``link_reset``, ``config``, ``latency`` and ``random`` (seeds 1 and 2).
+Its runs are ``test=workload``, ``holds``, ``skew``, ``loss``, ``bank``, ``core_reset``, ``link_reset``, ``config``, ``latency``, ``random`` (seeds 1 and 2) and ``repeats``.
+The ``repeats`` run holds claims with a slow host and checks the hold queue's room, the write rate under the repeat cap (at least 740 per mille against the 750 it leaves), the release of held completions after the claim goes, a snoop flood into full slots and the stale slots after a link reset.
 The design review table lists the run that covers each finding and its present status.
 
 Besides sign-off's own checks, the project runs a scan shift simulation through every chain of both levels (``scripts/scan_shift.sh``), a four-state reset simulation in Icarus (``scripts/four_state.sh``), flat timing of the whole hierarchy (``scripts/flat_timing.sh``) and a check of the hold-buffer area, the SLVT share and the utilization (``scripts/check_targets.tcl``).

@@ -322,20 +322,23 @@ module uwt_tb;
           2'd1: begin
             automatic snoop_rec s;
             s = model.fabric_snoop(n, payload, t);
-            if (s != null && !s.host_scheduled) begin
-              automatic host_item item;
-              automatic int delay;
-              item = new();
-              if (knobs.host_delay_for_line.exists(s.line) && knobs.host_delay_for_line[s.line].size() != 0) begin
-                delay = knobs.host_delay_for_line[s.line].pop_front();
-              end else begin
-                delay = $urandom_range(knobs.host_delay_max[n], knobs.host_delay_min[n]);
+            // The simulator evaluates both operands of && on a class handle, so the null test stands alone
+            if (s != null) begin
+              if (!s.host_scheduled) begin
+                automatic host_item item;
+                automatic int delay;
+                item = new();
+                if (knobs.host_delay_for_line.exists(s.line) && knobs.host_delay_for_line[s.line].size() != 0) begin
+                  delay = knobs.host_delay_for_line[s.line].pop_front();
+                end else begin
+                  delay = $urandom_range(knobs.host_delay_max[n], knobs.host_delay_min[n]);
+                end
+                s.host_scheduled = 1;
+                item.snoop = s;
+                item.data = {8'h00, 4'(s.slot), model.take_status()};
+                item.due = cycle + delay;
+                host_queue[n].push_back(item);
               end
-              s.host_scheduled = 1;
-              item.snoop = s;
-              item.data = {8'h00, 4'(s.slot), model.take_status()};
-              item.due = cycle + delay;
-              host_queue[n].push_back(item);
             end
           end
           2'd2: model.cfg_response(n, payload, t);
@@ -1312,6 +1315,284 @@ module uwt_tb;
     audit();
   endtask
 
+  // Claims held by a slow host: hold queue room, the repeat cap and the releases
+  // Twelve held completions leave four of the 16 entries free, so unmarked completions must still pass.
+  // With all 16 entries looking again, the port's own write stream must keep three request slots in four.
+  bit repeat_window_done;
+
+  task automatic held_completions_phase(int victim, int claimer);
+    bit [45:0] line = knobs.random_line();
+    bit [45:0] other = knobs.random_line();
+    snoop_rec claim;
+    write_rec plain [6];
+    write_rec held [$];
+    int limit;
+    int out_start;
+    int cycle_start;
+    int rate;
+    bit [15:0] tag;
+    knobs.cpl_delay_min[victim] = 4;
+    knobs.cpl_delay_max[victim] = 12;
+    knobs.host_delay_for_line[line].push_back(2200);
+    knobs.host_delay_for_line[other].push_back(1600);
+    knobs.snoop_requests[claimer].push_back(line);
+    knobs.snoop_requests[claimer].push_back(other);
+    wait_fabric_snoop(line, claimer, claim);
+    if (claim == null) return;
+
+    // Twelve held
+    for (int i = 0; i < 12; i++) held.push_back(push_write(victim, i % 2, line, cycle + 1));
+    limit = cycle + 400;
+    while (model.marked_in_flight(victim) < 12 && cycle < limit) @(posedge core_clk);
+    if (model.marked_in_flight(victim) < 12) begin
+      model.error(victim, now_ps(), $sformatf("%0d of 12 marked completions taken on lnk_cpl within 400 cycles", model.marked_in_flight(victim)));
+    end
+    wait_cycles(20);
+    foreach (plain[i]) plain[i] = push_write(victim, 0, knobs.random_line(), cycle + 1);
+    wait_cycles(250);
+    foreach (plain[i]) begin
+      tag = header_tag(plain[i].header);
+      if (plain[i].out_ps < 0) begin
+        model.error(victim, now_ps(), $sformatf("unmarked write of tag %h not on lnk_out 250 cycles after it was sent", tag));
+      end else if (model.cpl_by_tag[victim].exists(int'(tag))) begin
+        model.error(victim, now_ps(), $sformatf("completion of unmarked write %h still in the port with %0d marked completions held of 16 entries",
+                                                tag, model.marked_in_flight(victim)));
+      end
+    end
+
+    // Sixteen held, four more waiting, and one claim of the port's own sent again
+    for (int i = 0; i < 8; i++) held.push_back(push_write(victim, i % 2, line, cycle + 1));
+    knobs.snoop_requests[victim].push_back(other);
+    wait_cycles(150);
+
+    // Write stream against the repeat cap
+    knobs.traffic_percent[victim] = 100;
+    knobs.line_mode[victim] = 0;
+    knobs.skew_min[victim] = 0;
+    knobs.skew_max[victim] = 0;
+    wait_cycles(200);
+    out_start = model.ports[victim].out_count;
+    cycle_start = cycle;
+    wait_cycles(1000);
+    rate = (model.ports[victim].out_count - out_start) * 1000 / (cycle - cycle_start);
+    knobs.traffic_percent[victim] = 0;
+    repeat_window_done = 1;
+    $display("NOTE port %0d wrote %0d per mille with %0d marked completions held and one claim sent again", victim, rate, model.marked_in_flight(victim));
+    if (rate < 740) model.error(victim, now_ps(), $sformatf("write rate %0d per mille while held completions look again, below the 750 that the repeat cap leaves", rate));
+    if (model.marked_in_flight(victim) < 20) model.error(victim, now_ps(), $sformatf("only %0d marked completions held during the write stream", model.marked_in_flight(victim)));
+
+    // Every held completion leaves within 300 cycles of the host's answer, while the unmarked backlog flows
+    limit = cycle + 1500;
+    while (claim.host_ps < 0 && cycle < limit) @(posedge core_clk);
+    if (claim.host_ps < 0) begin
+      model.error(claimer, now_ps(), $sformatf("host answer to the claim on line %h not taken", line));
+      return;
+    end
+    limit = cycle + 300;
+    while (cycle < limit) begin
+      bit still_held = 0;
+      foreach (held[i]) begin
+        if (model.cpl_by_tag[victim].exists(int'(header_tag(held[i].header)))) still_held = 1;
+      end
+      if (!still_held) break;
+      @(posedge core_clk);
+    end
+    foreach (held[i]) begin
+      tag = header_tag(held[i].header);
+      if (model.cpl_by_tag[victim].exists(int'(tag))) model.error(victim, now_ps(), $sformatf("held completion of tag %h still in the port 300 cycles after its claim was answered", tag));
+    end
+  endtask
+
+  function automatic bit all_on_fabric(bit [45:0] lines [$], int n);
+    snoop_rec found;
+    foreach (lines[i]) begin
+      found = snoop_on_line(lines[i], n);
+      if (found == null || found.fabric_ps < 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Snoops streamed into full slots
+  // The device offers a snoop in every cycle while all 16 slots wait for the host, so the snoop FIFO is full
+  // at every pointer value in turn. Each snoop must reach the fabric exactly once.
+  task automatic snoop_flood_phase(int n, int count, int host_delay);
+    bit [45:0] line;
+    snoop_rec found;
+    bit [45:0] lines [$];
+    int limit;
+    for (int i = 0; i < count; i++) begin
+      line = knobs.random_line();
+      lines.push_back(line);
+      knobs.host_delay_for_line[line].push_back(host_delay);
+      knobs.snoop_requests[n].push_back(line);
+    end
+    limit = cycle + 40 * count + host_delay * 4;
+    while (!all_on_fabric(lines, n) && cycle < limit) @(posedge core_clk);
+    foreach (lines[i]) begin
+      found = snoop_on_line(lines[i], n);
+      if (found == null || found.fabric_ps < 0) model.error(n, now_ps(), $sformatf("snoop on line %h did not reach the fabric", lines[i]));
+    end
+  endtask
+
+  // Stale slots taken again at once
+  // Sixteen snoops reach the fabric and the link is reset while the host still holds them. New snoops then
+  // wait for slots, and each stale slot is taken again as soon as its claim is freed. The new snoops are
+  // not stale, so their responses must reach the device.
+  task automatic stale_slot_phase(int n);
+    bit [45:0] line;
+    snoop_rec found;
+    bit [45:0] old_lines [$];
+    for (int i = 0; i < 16; i++) begin
+      line = knobs.random_line();
+      old_lines.push_back(line);
+      knobs.host_delay_for_line[line].push_back(300 + 8 * i);
+      knobs.snoop_requests[n].push_back(line);
+    end
+    foreach (old_lines[i]) wait_fabric_snoop(old_lines[i], n, found);
+    link_reset(n, 12);
+    for (int i = 0; i < 24; i++) knobs.snoop_requests[n].push_back(knobs.random_line());
+  endtask
+
+  // First look of a completion whose claim is already gone, while ten of the port's own claims are sent again
+  // The repeats fill the cap, and a first look is not a repeat, so the completion must still leave at once.
+  task automatic first_look_phase(int n, int claimer);
+    bit [45:0] busy [10];
+    bit [45:0] line = knobs.random_line();
+    snoop_rec claim;
+    snoop_rec found;
+    write_rec w;
+    cpl_rec completion;
+    int tag;
+    int limit;
+    foreach (busy[i]) begin
+      busy[i] = knobs.random_line();
+      knobs.host_delay_for_line[busy[i]].push_back(900);
+      knobs.snoop_requests[claimer].push_back(busy[i]);
+    end
+    foreach (busy[i]) wait_fabric_snoop(busy[i], claimer, found);
+    foreach (busy[i]) knobs.snoop_requests[n].push_back(busy[i]);
+    wait_cycles(80);
+
+    knobs.cpl_delay_min[n] = 200;
+    knobs.cpl_delay_max[n] = 220;
+    knobs.host_delay_for_line[line].push_back(60);
+    knobs.snoop_requests[claimer].push_back(line);
+    wait_fabric_snoop(line, claimer, claim);
+    if (claim == null) return;
+    w = push_write(n, 0, line, cycle + 1);
+    tag = int'(header_tag(w.header));
+    limit = cycle + 500;
+    while (completion == null && cycle < limit) begin
+      @(posedge core_clk);
+      if (model.cpl_by_tag[n].exists(tag)) begin
+        if (model.cpl_by_tag[n][tag].accepted) completion = model.cpl_by_tag[n][tag];
+      end
+    end
+    if (completion == null) begin
+      model.error(n, now_ps(), $sformatf("completion of tag %h not taken on lnk_cpl within 500 cycles", tag));
+      return;
+    end
+    if (!completion.data[31]) model.error(n, now_ps(), $sformatf("write of tag %h to a claimed line left unmarked", tag));
+    if (claim.host_ps < 0 || claim.host_ps > completion.accept_ps) model.error(n, now_ps(), "claim not answered before the completion was taken");
+    limit = cycle + 150;
+    while (model.cpl_by_tag[n].exists(tag) && cycle < limit) @(posedge core_clk);
+    if (model.cpl_by_tag[n].exists(tag)) begin
+      model.error(n, now_ps(), $sformatf("completion of tag %h, whose claim was already answered, held 150 cycles while the port's claims were sent again", tag));
+    end
+  endtask
+
+  // A completion that enters the full hold queue as another leaves
+  // Fifteen completions wait on a long claim and take the repeat looks in turn. A sixteenth waits on a short
+  // claim, and behind it on lnk_cpl a completion whose claim is already gone. When the short claim goes, the
+  // last completion enters the entry just left. Its look is a first look and takes no turn, so it must
+  // leave within 40 cycles of the one before it.
+  task automatic reuse_phase(int n, int claimer);
+    bit [45:0] long_line = knobs.random_line();
+    bit [45:0] short_line = knobs.random_line();
+    bit [45:0] gone_line = knobs.random_line();
+    snoop_rec long_claim;
+    snoop_rec short_claim;
+    snoop_rec gone_claim;
+    write_rec short_write;
+    write_rec gone_write;
+    int short_tag;
+    int gone_tag;
+    int short_out;
+    int limit;
+    knobs.cpl_delay_min[n] = 4;
+    knobs.cpl_delay_max[n] = 8;
+    knobs.host_delay_for_line[long_line].push_back(1000);
+    knobs.host_delay_for_line[short_line].push_back(350);
+    knobs.host_delay_for_line[gone_line].push_back(40);
+    knobs.snoop_requests[claimer].push_back(long_line);
+    knobs.snoop_requests[claimer].push_back(short_line);
+    wait_fabric_snoop(long_line, claimer, long_claim);
+    wait_fabric_snoop(short_line, claimer, short_claim);
+    if (long_claim == null || short_claim == null) return;
+
+    // Sixteen held
+    for (int i = 0; i < 15; i++) void'(push_write(n, 0, long_line, cycle + 1));
+    wait_cycles(20);
+    short_write = push_write(n, 0, short_line, cycle + 1);
+    short_tag = int'(header_tag(short_write.header));
+    limit = cycle + 300;
+    while (model.marked_in_flight(n) < 16 && cycle < limit) @(posedge core_clk);
+
+    // One more behind them, whose claim is answered at once
+    knobs.snoop_requests[claimer].push_back(gone_line);
+    wait_fabric_snoop(gone_line, claimer, gone_claim);
+    if (gone_claim == null) return;
+    gone_write = push_write(n, 0, gone_line, cycle + 1);
+    gone_tag = int'(header_tag(gone_write.header));
+
+    // Short claim answered, its completion leaves, the last one follows
+    limit = cycle + 800;
+    while (model.cpl_by_tag[n].exists(short_tag) && cycle < limit) @(posedge core_clk);
+    if (model.cpl_by_tag[n].exists(short_tag)) begin
+      model.error(n, now_ps(), $sformatf("completion of tag %h still held 800 cycles into the reuse phase", short_tag));
+      return;
+    end
+    short_out = cycle;
+    limit = cycle + 200;
+    while (model.cpl_by_tag[n].exists(gone_tag) && cycle < limit) @(posedge core_clk);
+    $display("NOTE port %0d: completion of tag %h left %0d cycles after the one whose entry it took", n, gone_tag, cycle - short_out);
+    if (cycle - short_out > 40) begin
+      model.error(n, now_ps(), $sformatf("completion of tag %h, its claim already answered, left %0d cycles after a hold queue entry was freed for it", gone_tag, cycle - short_out));
+    end
+  endtask
+
+  task automatic test_repeats();
+    for (int n = 0; n < PORTS; n++) begin
+      knobs.cpl_delay_min[n] = 10;
+      knobs.cpl_delay_max[n] = 40;
+      knobs.host_delay_min[n] = 20;
+      knobs.host_delay_max[n] = 60;
+    end
+    repeat_window_done = 0;
+    start();
+    fork
+      begin
+        held_completions_phase(2, 5);
+        repeat_window_done = 1;
+      end
+      begin
+        wait (repeat_window_done);
+        snoop_flood_phase(6, 40, 120);
+        stale_slot_phase(6);
+      end
+      begin
+        wait (repeat_window_done);
+        first_look_phase(7, 1);
+      end
+      begin
+        wait (repeat_window_done);
+        reuse_phase(4, 3);
+      end
+    join
+    drain(2500);
+    audit();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1324,6 +1605,7 @@ module uwt_tb;
       "config": test_config();
       "latency": test_latency();
       "random": test_random();
+      "repeats": test_repeats();
       default: model.error(-1, 0, $sformatf("unknown test %s", test_name));
     endcase
   endtask
