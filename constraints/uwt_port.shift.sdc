@@ -39,3 +39,12 @@ set_output_delay {*}$scan_outside -min 0 $data_outputs
 # functional cycle and leave removal to the synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n}]
+
+# Synchronizer inputs
+# While scan_en is high every scan flop captures its scan input, so what
+# reaches a synchronizer's first stage through D is never captured. Those D
+# pins take Gray pointers from the other clock's tree, whose insertion
+# differs by up to 140 ps here and by some 300 ps at the top, so they carry
+# no hold check in this mode. The scan shift simulation checks every chain
+# bit for bit through these stages, which fails if one of them captures D.
+set_false_path -hold -to [get_pins {*_pointer_sync.first_stage*/D}]

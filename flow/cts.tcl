@@ -47,20 +47,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Trunk at the top
+# core_clk reaches the partition pins and the spine's regions through a
+# trunk of our own, and the tree builder works below the region taps and
+# the clock gates only (flow/clock_trunk.tcl).
+set tree_options {}
+if {[info exists clock_trunk_buffer]} {
+  source flow/clock_trunk.tcl
+  # The builder splits this option at spaces, so net names keep their escapes.
+  lappend tree_options -clk_nets [join $tree_nets " "]
+}
+
 # Clock tree
 set stage_start [clock seconds]
 set clock_buffers [list BUFx12_ASAP7_75t_$primary_suffix BUFx8_ASAP7_75t_$primary_suffix \
   BUFx4_ASAP7_75t_$primary_suffix]
 clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -balance_levels \
-  -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -apply_ndr none {*}$tree_options
 set_propagated_clock [all_clocks]
+if {[info exists clock_trunk_buffer]} {
+  # The tree's buffers are legalized first, so that the balance reads
+  # their final wires.
+  detailed_placement
+  estimate_parasitics -placement
+  source flow/clock_balance.tcl
+}
 set tree_seconds [expr {[clock seconds] - $stage_start}]
 
 # Macro clock pins
-# Each macro takes the clock from the input of the leaf buffer that clocks the
-# nearest register of its own bank, one buffer ahead of the registers, so its
-# write-input hold is met mostly by that lead.
+# Each macro takes the clock from the input of the driver that clocks the
+# nearest register of its own bank, one stage ahead of the registers, so its
+# write-input hold is met mostly by that lead. At the top this comes after
+# the balance, whose delay buffers between a leaf net and its registers add
+# to the lead.
 # Names are compared without the escapes that hierarchical instance names carry.
 proc leaf_ahead {macro} {
   set block [ord::get_db_block]
@@ -98,12 +118,31 @@ proc leaf_ahead {macro} {
   }
   return $best
 }
+# Each macro's two clock pins (25 fF each) get a buffer of their own, so
+# that they load neither the leaf net nor a small delay buffer ahead of it.
+set macro_pins [dict create]
 foreach iterm $macro_clock_pins {
-  set net [leaf_ahead [$iterm getInst]]
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set macro_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+set macro_index 0
+dict for {name iterms} $macro_pins {
+  set net [leaf_ahead [[lindex $iterms 0] getInst]]
   if {$net eq "NULL"} {
-    utl::error FLW 152 "no leaf clock buffer found for [[$iterm getInst] getName]"
+    utl::error FLW 152 "no leaf clock buffer found for $name"
   }
-  $iterm connect $net
+  set buffer [odb::dbInst_create $block $macro_buffer_master clock_macro_$macro_index]
+  set output [odb::dbNet_create $block clock_macro_${macro_index}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  incr macro_index
 }
 if {[llength $macro_clock_pins] > 0} {
   utl::info FLW 153 "[llength $macro_clock_pins] macro clock pins joined to the register tree"

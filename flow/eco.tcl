@@ -1,29 +1,38 @@
-# Timing ECO on the routed database of one level
+# Timing and electrical ECO on the routed database of one level
 
 source flow/load.tcl
 set_thread_count 8
 
-# Slow and fast corners, on the routed wires' parasitics
-foreach lib [level_liberty FF] {
-  read_liberty $lib
+# Slow, typical and fast corners, on the routed wires' parasitics
+foreach corner {TT FF} {
+  foreach lib [level_liberty $corner] {
+    read_liberty $lib
+  }
 }
 define_scene SS -liberty [level_liberty SS]
+define_scene TT -liberty [level_liberty TT]
 define_scene FF -liberty [level_liberty FF]
+set scenes {SS TT FF}
 
 read_db $out/6_2_route.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set_layers
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+set_wire_rc -clock -layer M5
 set_dont_use $dont_use
-foreach scene {SS FF} {
+foreach scene $scenes {
   read_spef -corner $scene $out/6_2_route.spef
 }
 
 proc report_slack {report title} {
+  global scenes
   set channel [open $report a]
   puts $channel "\n$title"
   puts $channel [format "%-6s %12s %12s %12s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-  foreach name {SS FF} {
+  foreach name $scenes {
     set scene [sta::find_scene $name]
     set figures {}
     foreach side {max min} {
@@ -46,14 +55,99 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# Cells that stay as routed are locked during legalization, so only new and
+# resized cells move and every other net keeps its wires.
+proc legalize_changed {} {
+  global before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+
+# Port buffers
+# A port that meets logic directly gets a buffer beside its pin, so the
+# level's boundary sees one buffer's or inverter's load and drive. Clock
+# ports and ports held by case analysis keep their nets.
+set port_buffer BUFx4_ASAP7_75t_$primary_suffix
+set dbu [$block getDbUnitsPerMicron]
+set case_ports [get_ports scan_mode]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[lsearch -exact [get_full_name $case_ports] $name] >= 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set direct 0
+  foreach iterm $iterms {
+    if {![string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {[$bterm getIoType] eq "OUTPUT" && [llength $iterms] > 1} {
+    set direct 1
+  }
+  if {!$direct} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$port_buffers]
+  set inside [odb::dbNet_create $block port_net_$port_buffers]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # The buffer takes every load of the port.
+    foreach iterm $iterms {
+      $iterm connect $inside
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inside
+  } else {
+    # The driver keeps its other loads on the new net, and the buffer drives
+    # the port alone.
+    foreach iterm $iterms {
+      $iterm connect $inside
+    }
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setLocation [expr {int([lindex $location 0] * $dbu)}] [expr {int([lindex $location 1] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+utl::info FLW 182 "$port_buffers port buffers inserted"
+legalize_changed
+
+# Wire estimates
+# The repair works on placement estimates of every net. Estimates from
+# global routes of the routed database failed on nets whose routes reached
+# only some of their pins (RSZ-0074).
+estimate_parasitics -placement
 
 # Repair
-# Hold buffers go in with 5 ps to spare and no setup path may get worse. Cells
-# that stay put keep their wires; the others' nets are routed again.
-global_route -start_incremental
+# Hold buffers go in with 5 ps to spare and no setup path may get worse.
+repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -setup_margin 0
-detailed_placement
+
+legalize_changed
 
 set touched [dict create]
 set changed 0
@@ -71,6 +165,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [string match port_* [$net getName]]} {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -78,10 +178,18 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 180 "ECO changed $changed cells, [dict size $touched] nets to route again"
-global_route -end_incremental
-# One pass routes the touched nets. Later passes would sweep every violation
-# left from the main route again, which takes as long as that route.
-detailed_route -output_drc $out/reports/6_3_eco_drc.rpt -verbose 0 -droute_end_iter 1
+# A global route of every net gives the guides for the nets without wires.
+# Incremental global routing on the routed database stopped the repair with
+# GRT-0703, since it holds no global routes of the untouched nets.
+global_route -allow_congestion -congestion_report_file $out/reports/6_3_eco_congestion.rpt
+
+# Detailed route
+# The touched nets are routed, and the later passes also work on the
+# violations left by the main route.
+set eco_route_iterations [dict get {uwt_port 6 uwt_top 3} $level]
+set stage_start [clock seconds]
+detailed_route -output_drc $out/reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+set route_seconds [expr {[clock seconds] - $stage_start}]
 
 set failed [catch {check_placement -verbose -report_file_name $out/reports/6_3_check_placement.rpt} message]
 if {$failed || ([string is integer -strict $message] && $message > 0)} {
@@ -93,7 +201,7 @@ write_db $out/6_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_3_eco.spef
-foreach scene {SS FF} {
+foreach scene $scenes {
   read_spef -corner $scene $out/6_3_eco.spef
 }
 report_slack $report "After the ECO, extracted"
@@ -104,9 +212,10 @@ if {[file exists $out/reports/6_3_eco_drc.rpt]} {
   close $channel
 }
 set channel [open $report a]
-puts $channel "\n$changed cells changed, [dict size $touched] nets routed again, $violations DRC violations left"
+puts $channel "\n$port_buffers port buffers, $changed cells changed, [dict size $touched] nets routed again"
+puts $channel "detailed route run time $route_seconds s, $violations DRC violations left"
 close $channel
-foreach scene {SS FF} {
+foreach scene $scenes {
   report_checks -path_delay max -scenes $scene -group_path_count 1 -digits 1 >> $report
   report_checks -path_delay min -scenes $scene -group_path_count 1 -digits 1 >> $report
 }

@@ -19,7 +19,7 @@ build/%/5_cts.md5: build/%/4_place.odb flow/cts.tcl flow/%.tcl \
 		constraints/%.func.sdc $(ROUTE_SCRIPTS) FORCE
 	$(call stamp,cts)
 
-build/uwt_top/5_cts.md5: $(PARTITION_EARLY_VIEWS)
+build/uwt_top/5_cts.md5: $(PARTITION_EARLY_VIEWS) flow/clock_trunk.tcl flow/clock_balance.tcl
 
 build/%/5_cts.odb: build/%/5_cts.md5
 	LEVEL=$* $(OPENROAD_ROUTE_RUN) -log build/$*/logs/5_cts.log flow/cts.tcl
@@ -36,8 +36,8 @@ build/%/6_2_route.odb: build/%/6_1_grt.odb
 	@test -f $@ || { echo "$@ is missing, see build/$*/logs/6_route.log"; exit 1; }
 
 # Timing ECO on the routed database
-# It runs on demand for now (make eco-uwt_port) and writes 6_3_eco.odb beside
-# the route, which the fill stage does not take yet.
+# Port buffers, setup and hold repair on global routes, and more detailed
+# routing passes. The fill stage takes its database.
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(LEVELS)): eco-%: build/%/6_3_eco.odb
 .PRECIOUS: build/%/6_3_eco.md5 build/%/6_3_eco.odb

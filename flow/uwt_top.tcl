@@ -68,11 +68,25 @@ set setup_margin 30
 # partition's double-width trunks left width faults in detailed routing.
 set clock_trunk_rule {-spacing {*2}}
 
+# Clock trunk
+# core_clk reaches the partition pins through a trunk of our own along the
+# spine, and the tree builder clocks only the top's registers, below a root
+# that is delayed to meet the partitions' flops. A first trunk with
+# repeaters 75 um apart and BUFx4 pin drivers gave 52 ps per repeater and
+# 557 ps to the farthest pin at SS (runs/top_clock_trunk.rst). The trunk now
+# has one LVT repeater per column pitch of 149 um, and LVT pin drivers at the
+# taps. Delay buffers, RVT, only line the branches up.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_trunk_step 150.0
+
+# The partition's own core_clk insertion after routing, 327 to 373 ps at SS
+# (run route_port_2). Its mean is the target for the top's registers, less
+# the trunk's delay to the partition pins.
+set partition_clock_insertion 350.0
+
 # Timing repair after the clock tree and on global routes
-# The top's first clock tree misses its insertion and skew targets by far
-# (runs/top_cts_first.rst), so timing is not repaired against it. The top is
-# routed as it stands and the repair waits for the rebuilt tree.
-set repair_after_tree 0
+set repair_after_tree 1
 
 # Detailed routing
 # The router stops after two passes, so that a run of the top ends in bounded
