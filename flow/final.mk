@@ -16,7 +16,7 @@ $(addprefix final-,$(LEVELS)): final-%: build/%/6_final.odb
 $(addprefix gds-,$(LEVELS)): gds-%: build/%/6_final.gds
 
 # Fill, netlist and parasitics
-build/%/6_final.md5: build/%/6_3_eco.odb flow/final.tcl flow/%.tcl $(FINAL_SCRIPTS) FORCE
+build/%/6_final.md5: build/%/6_2_route.odb flow/final.tcl flow/%.tcl $(FINAL_SCRIPTS) FORCE
 	$(call stamp,final)
 
 build/%/6_final.odb: build/%/6_final.md5

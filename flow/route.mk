@@ -36,8 +36,11 @@ build/%/6_2_route.odb: build/%/6_1_grt.odb
 	@test -f $@ || { echo "$@ is missing, see build/$*/logs/6_route.log"; exit 1; }
 
 # Timing ECO on the routed database
-# Port buffers, setup and hold repair on global routes, and more detailed
-# routing passes. The fill stage takes its database.
+# Port buffers, setup and hold repair, and more detailed routing passes. It
+# runs on demand (make eco-uwt_port) and writes 6_3_eco.odb beside the
+# route. Its first run on the partition rerouted every net in its first
+# detailed routing pass (34 minutes, 2,659 violations), so the fill stage
+# still takes the route.
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(LEVELS)): eco-%: build/%/6_3_eco.odb
 .PRECIOUS: build/%/6_3_eco.md5 build/%/6_3_eco.odb
