@@ -41,12 +41,8 @@ proc delay_sinks {iterms} {
   }
 }
 
-# Nets changed in the database keep their old wire estimates until the
-# next estimate, which then must come before every reading.
-proc delay_sinks_now {iterms} {
-  delay_sinks $iterms
-  estimate_parasitics -placement
-}
+# Nets changed in the database keep their old wire estimates until the next
+# estimate, which therefore comes before every reading.
 
 foreach iterm $partition_clock_pins {
   utl::info FLW 193 [format "%s: %.1f ps from the trunk" [$iterm getName] [clock_arrival $iterm]]
@@ -60,15 +56,28 @@ foreach iterm $partition_clock_pins {
   set latest [expr {max($latest, [clock_arrival $iterm])}]
 }
 set delay_step 0.0
-proc delay_towards {iterm input target} {
+
+# Each round puts one delay buffer ahead of every listed pin's input that is
+# still more than half a buffer early, then estimates the wires once.
+proc delay_pins_towards {pins target} {
   global delay_step
   for {set round 0} {$round < 40} {incr round} {
-    set arrival [clock_arrival $iterm]
-    if {$target - $arrival < max($delay_step, 10.0) / 2.0} {
+    set early {}
+    foreach {iterm input} $pins {
+      set arrival [clock_arrival $iterm]
+      if {$target - $arrival >= max($delay_step, 10.0) / 2.0} {
+        lappend early $iterm $input $arrival
+      }
+    }
+    if {[llength $early] == 0} {
       return
     }
-    delay_sinks_now [list $input]
+    foreach {iterm input arrival} $early {
+      delay_sinks [list $input]
+    }
+    estimate_parasitics -placement
     if {$delay_step == 0.0} {
+      lassign $early iterm input arrival
       set delay_step [expr {[clock_arrival $iterm] - $arrival}]
       utl::info FLW 190 [format "one clock delay buffer adds %.1f ps" $delay_step]
       if {$delay_step < 2.0} {
@@ -76,12 +85,13 @@ proc delay_towards {iterm input target} {
       }
     }
   }
-  utl::error FLW 195 "[$iterm getName] did not reach its target within 40 delay buffers"
+  utl::error FLW 195 "the clock pins did not reach their target within 40 delay buffers"
 }
+set pin_inputs {}
 foreach iterm $partition_clock_pins {
-  set buffer [dict get $pin_buffers [$iterm getName]]
-  delay_towards $iterm [$buffer findITerm A] $latest
+  lappend pin_inputs $iterm [[dict get $pin_buffers [$iterm getName]] findITerm A]
 }
+delay_pins_towards $pin_inputs $latest
 
 # Fine trim
 # A delay buffer moves a pin by about 20 to 26 ps. The pin buffer's size then
@@ -143,19 +153,23 @@ dict for {x iterms} $region_registers {
   set target [expr {max($target, $mean)}]
 }
 utl::info FLW 200 [format "target %.1f ps for the mean arrival at every register" $target]
+set pin_inputs {}
 foreach iterm $partition_clock_pins {
-  set buffer [dict get $pin_buffers [$iterm getName]]
-  delay_towards $iterm [$buffer findITerm A] [expr {$target - $partition_clock_insertion}]
+  lappend pin_inputs $iterm [[dict get $pin_buffers [$iterm getName]] findITerm A]
 }
-dict for {x iterms} $region_registers {
-  set buffer [dict get $region_buffers $x]
-  set input [$buffer findITerm A]
-  for {set round 0} {$round < 40} {incr round} {
-    if {$target - [mean_arrival $iterms] < $delay_step / 2.0} {
-      break
+delay_pins_towards $pin_inputs [expr {$target - $partition_clock_insertion}]
+for {set round 0} {$round < 40} {incr round} {
+  set early 0
+  dict for {x iterms} $region_registers {
+    if {$target - [mean_arrival $iterms] >= $delay_step / 2.0} {
+      delay_sinks [list [[dict get $region_buffers $x] findITerm A]]
+      incr early
     }
-    delay_sinks_now [list $input]
   }
+  if {$early == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 # Leaf nets
@@ -183,10 +197,7 @@ set leaf_target [lindex $group_means [expr {int(0.9 * [llength $group_means])}]]
 if {$leaf_target > $target} {
   utl::info FLW 204 [format "leaf target %.1f ps, %.1f ps after the target" $leaf_target [expr {$leaf_target - $target}]]
   set target $leaf_target
-  foreach iterm $partition_clock_pins {
-    set buffer [dict get $pin_buffers [$iterm getName]]
-    delay_towards $iterm [$buffer findITerm A] [expr {$target - $partition_clock_insertion}]
-  }
+  delay_pins_towards $pin_inputs [expr {$target - $partition_clock_insertion}]
 }
 set leaf_delays 0
 foreach pass {1 2} {

@@ -103,6 +103,15 @@ proc leaf_ahead {macro} {
     }
     set driver_master [[$driver getInst] getMaster]
     if {[string match BUF* [$driver_master getName]]} {
+      # Registers behind a clock gate are passed over, because the macro runs
+      # on the bank's free clock.
+      set probe $driver
+      while {$probe ne "NULL" && [string match BUF* [[[$probe getInst] getMaster] getName]]} {
+        set probe [[[[$probe getInst] findITerm A] getNet] getFirstOutput]
+      }
+      if {$probe ne "NULL" && [string match ICG* [[[$probe getInst] getMaster] getName]]} {
+        continue
+      }
       set input [[$driver getInst] findITerm A]
     } elseif {[string match ICG* [$driver_master getName]]} {
       set input [[$driver getInst] findITerm CLK]

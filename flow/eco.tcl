@@ -144,7 +144,7 @@ estimate_parasitics -placement
 # Repair
 # Hold buffers go in with 5 ps to spare and no setup path may get worse.
 repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -setup_margin 0
 
 legalize_changed

@@ -1,0 +1,57 @@
+Clock trunk of the top
+======================
+
+Runs: ``flow/cts.tcl`` with ``flow/clock_trunk.tcl`` and ``flow/clock_balance.tcl`` on the top placed as run place_top_4 (below), against the partition's early views, OpenROAD at 8 threads (4 in the scratch sessions), SS corner with the clock wire model on M5 (19 ohm/um, 0.17 fF/um).
+The first tree of the top (runs/top_cts_first.rst) put the partitions and the top's registers on one tree and reached the registers after 764 to 1,235 ps.
+The figures here come from the stage's own log lines (FLW-0190 to FLW-0203) and from ``report_clock_latency`` in ``build/uwt_top/reports/5_cts.rpt``.
+
+Placement ahead of it
+---------------------
+
+The top was placed again (run place_top_4) because the partition's early views were rebuilt from the partition's present clock tree stage.
+Its placement reports +2.4 ps of setup slack with estimated wires, where run place_top_3 had -25.5 ps, and the global route trial of the placement stage overflows by 161 (M7 160), where place_top_3 had 88 (M7 80).
+The M7 overflow is from the unbuffered clock nets before the tree, as in place_top_3.
+
+Trunk
+-----
+
+The trunk starts beside the clock port at the west edge, runs along the spine's centre line and has a tap at each partition column (x = 20, 169, 318 and 467 um).
+At a tap, one buffer drives each of the column's two partition pins across half the spine (57 um).
+
+===========================================  ====================  ============================
+Trunk                                        farthest pin at SS    why
+===========================================  ====================  ============================
+BUFx16f RVT every 75 um, BUFx4 pin drivers   557 ps                52 ps a repeater; 48 ps on the
+                                                                   57 um wire into a 20.5 fF pin
+BUFx16f LVT every 149 um, LVT pin drivers    419 ps                81 ps a column (30 ps cell,
+                                                                   40 ps wire)
+===========================================  ====================  ============================
+
+The repeated wire costs about 0.5 ps a micron at SS with the M5 wire model, and the farthest pin lies 566 um from the port along the trunk.
+With the partition's own 327 to 373 ps, its flops then see the clock after about 780 to 830 ps, so the 600 ps insertion target cannot be met from a port on the west edge at SS.
+This is listed as a miss with these figures.
+
+Registers of the top
+--------------------
+
+With the tree builder alone on the top's 12,776 registers and 162 clock gates, rooted at the port, the registers saw the clock after 663 to 1,043 ps (scratch session).
+The stage now hands each column's stretch of the spine (its region) to a buffer at the tap, runs the builder with ``-clk_nets`` on the four region nets and the 162 gated nets only, and then balances with delay buffers (BUFx4 RVT, about 28 ps each): the partition pins to the latest one, with a final trim by the size of each pin buffer; the regions' mean arrival and the partition flops' mean (pin plus 350 ps) to one target; and last each leaf net's registers, through delay buffers between the leaf net and its registers.
+
+The first balanced tree (run cts_top_2, with the scripts of commit e5ee8e0 before the two fixes below) was judged after legalization and repair:
+
+==================================  =================================
+Figure                              cts_top_2
+==================================  =================================
+region means before the balance     412 to 447 ps
+target                              752 ps, then 817 ps at the leaves
+delay buffers                       2,322 (2,212 on leaf nets)
+balance's own reading               794 to 949 ps
+after legalization and repair       627 to 1,154 ps
+setup WNS / TNS at SS after repair  -408 / -133,762 ps
+hold buffers                        8,599, 871 um2 (7.36%)
+==================================  =================================
+
+Two faults made the balance's own reading wrong.
+The delay buffers are added to the database directly, and their nets kept no wire estimate until the next ``estimate_parasitics``, so the balance read arrivals without the new wires.
+The directory macros' clock pins (25 fF each) were then joined to nets that a BUFx4 delay buffer drives, which made their banks' registers late by up to 200 ps.
+The balance now estimates the wires after each delay buffer on the pins and regions and after each pass over the leaves, and each macro gets a BUFx8 of its own on the net one stage ahead of its bank's registers.
