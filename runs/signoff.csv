@@ -2,9 +2,9 @@ name,figure,value
 uwt_port,cell_area_um2,5333.63
 uwt_port,core_area_um2,8966.7
 uwt_port,die_area_um2,9406.43
-uwt_port,excepted_endpoints,540
-uwt_port,exceptions,12
-uwt_port,hold_slack_ns,-0.029143
+uwt_port,excepted_endpoints,572
+uwt_port,exceptions,13
+uwt_port,hold_slack_ns,-0.015704
 uwt_port,max_delays_ns,1
 uwt_port,period_ns,1
 uwt_port,setup_slack_ns,-0.005458

@@ -55,3 +55,21 @@ Two faults made the balance's own reading wrong.
 The delay buffers are added to the database directly, and their nets kept no wire estimate until the next ``estimate_parasitics``, so the balance read arrivals without the new wires.
 The directory macros' clock pins (25 fF each) were then joined to nets that a BUFx4 delay buffer drives, which made their banks' registers late by up to 200 ps.
 The balance now estimates the wires after each delay buffer on the pins and regions and after each pass over the leaves, and each macro gets a BUFx8 of its own on the net one stage ahead of its bank's registers.
+
+The second balanced tree (run cts_top_3, commit e5ee8e0) read 738 to 887 ps at the top's registers (mean 765 ps) with the partition pins at 413 to 418 ps, from 1,237 delay buffers.
+Before it was legalized, sign-off's rtl and equiv checks on the first tree showed that every directory macro had been joined to its bank's gated clock: the macro join took the nearest register of the bank, which could sit behind the bank's clock gate.
+That run was stopped, the join now walks up through the buffers and passes over any register behind a clock gate, and the balance estimates the wires once a round instead of after every delay buffer.
+
+==================================  =======================  =======================
+Figure                              cts_top_3 (stopped)      cts_top_4
+==================================  =======================  =======================
+region means before the balance     441 to 611 ps            441 to 611 ps
+target, then leaf target            735, 763 ps              735, 786 ps
+delay buffers (on leaf nets)        1,237 (1,181)            1,713 (1,649)
+top registers, balance's reading    738 to 887 ps            759 to 887 ps
+partition pins                      413 to 418 ps            418 to 449 ps
+==================================  =======================  =======================
+
+The pins of cts_top_4 spread by 31 ps because the second alignment, to the target less the partition's insertion, comes after the size trim.
+The partition's flops then see the clock at about 745 to 822 ps (pin plus 327 to 373 ps), and the top's registers at 759 to 887 ps, so the skew across both levels is about 142 ps on estimated wires, against 100 ps, and the insertion about 890 ps, against 600 ps.
+The remaining spread at the top comes from the tenth of the leaf nets that arrive after the leaf target, which delay buffers cannot make earlier.
