@@ -49,10 +49,14 @@ proc report_slack {report title} {
 }
 
 # Global route
-# No -allow_congestion here, so any overflow left after the extra
-# iterations stops the stage.
+# No -allow_congestion here unless the level caps the extra iterations, so
+# any overflow left after them stops the stage.
 set stage_start [clock seconds]
-global_route -verbose -congestion_report_file $out/reports/6_congestion.rpt
+set route_options {}
+if {[info exists route_congestion_iterations]} {
+  lappend route_options -congestion_iterations $route_congestion_iterations -allow_congestion
+}
+global_route -verbose -congestion_report_file $out/reports/6_congestion.rpt {*}$route_options
 estimate_parasitics -global_routing
 set report $out/reports/6_1_grt.rpt
 file delete $report

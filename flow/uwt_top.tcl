@@ -88,6 +88,12 @@ set partition_clock_insertion 350.0
 # Timing repair after the clock tree and on global routes
 set repair_after_tree 1
 
+# Global routing
+# After the tree, the top's global route was still at its 22nd extra
+# iteration after 35 minutes (run route_top_1, stopped). It now stops after
+# ten, and detailed routing takes the overflow that remains.
+set route_congestion_iterations 10
+
 # Detailed routing
 # The router stops after two passes, so that a run of the top ends in bounded
 # time. Violations left then are reported by the stage and listed as misses.
