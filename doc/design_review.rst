@@ -5,7 +5,7 @@ The plan was reviewed before any design work by working concrete cases through i
 The cases covered area and pin counts against the floorplan, timing budgets across the boundary and the corners, the clock and power plans, and the design's own hazards.
 Every finding below was shown with a failing case, and each was fixed in the plan or the Interface specification or kept with its reason.
 
-The bench runs are ``test=workload``, ``test=holds``, ``test=skew``, ``test=loss``, ``test=bank``, ``test=core_reset``, ``test=link_reset``, ``test=config``, ``test=latency`` and ``test=random`` with seeds 1 and 2.
+The bench runs are ``test=workload``, ``test=holds``, ``test=skew``, ``test=loss``, ``test=bank``, ``test=core_reset``, ``test=link_reset``, ``test=config``, ``test=latency``, ``test=random`` with seeds 1 and 2, and ``test=repeats``.
 ``make model`` runs the Murphi models ``uwt_messages`` and ``uwt_bank_pipeline``, and the run records are kept in runs/.
 Hold reports and flat timing come with the first full pass, so a finding that rests on them is marked that way in its status.
 
@@ -57,13 +57,13 @@ Review of the plan
      - serious
      - The spine buffer sits beside each partition, the bank registers its grant, and the granted request enters the bank input register in the next cycle. The answer is in the result register at t + 11 with the merge head bypass and t + 12 without, and no stage may grow.
      - ``test=latency``, ``runs/place_first.rst``, flat timing
-     - ``test=latency`` passes (slowest write at ``lnk_out`` after 15,990 ps, t + 16 against t + 20). Open in timing: the top's placement (``runs/top_floorplan.rst``, ``runs/top_cts_first.rst``) misses by up to 71 ps on global routes, from a partition's ``req_bank`` pins through the spine buffer's bid logic of ports 0, 3, 4 and 7. The start-up and reset paths of the first top placement no longer appear. Flat timing has not run on routed data.
+     - ``test=latency`` passes (slowest write at ``lnk_out`` after 15,990 ps, t + 16 against t + 20). Open in timing: the top's second placement (run place_top_4) meets setup with estimated wires (+2.4 ps), where the first missed by 71 ps on global routes from a partition's ``req_bank`` pins through the spine buffer's bid logic. After the clock tree the top misses by 260 ps, led by a far partition's ready output into a clock gate of the fabric stage and by the top's link port constraints (``runs/top_clock_trunk.rst``). The top is not routed, so flat timing has not run on routed data.
    * - R7
      - The macro's 50 ps input hold and 8 ps of uncertainty at FF, against about 35 ps from its launching flops on 1,280 inputs, plus the partitions' boundary hold, needed 321 to 548 µm² of hold cells at the top against about 290 µm².
      - serious
      - The macro clock pins take the clock about 40 ps ahead of the bank registers, and delay cells are allowed for the rest. The partition's minimum input and output delays cover the 80 ps of skew between levels, so boundary hold is repaired inside the partition.
      - hold report per level, flat timing at FF
-     - Open. The routed partition's hold buffers take 7.64% of its cell area against 8%, and it still misses hold by 15.7 ps at FF on 107 endpoints (``runs/port_route.rst``). The macro clock pins are joined to the register tree one stage ahead of their bank's registers after the tree is built, but the top's first tree misses its targets by far and was not repaired, so the top's hold has not been read.
+     - Open. The routed partition's hold buffers take 7.64% of its cell area against 8%, and it still misses hold by 15.7 ps at FF on 107 endpoints (``runs/port_route.rst``). At the top, each macro's clock pins get a buffer of their own on the net one stage ahead of their bank's ungated registers; sign-off's rtl and equiv checks found an earlier version of that join on the banks' gated clocks, which is fixed (``runs/top_clock_trunk.rst``). After the top's clock tree and repair, hold is met within 2 ps at SS and FF with 7.93% of the top's cell area in hold buffers, on estimated wires; the top is not routed.
    * - R8
      - Setting ``MERGE_DEPTH`` to reach 23,000 cells was taken to be logic added for size.
      - serious as raised
@@ -75,7 +75,7 @@ Review of the plan
      - minor
      - The loop is budgeted at about 750 ps, and hold delay on the write inputs goes ahead of the new-word mux.
      - ``make model`` (``uwt_bank_pipeline``), top timing
-     - The model passes. Open in timing: the loop does not appear among the top's worst paths at placement, but with the top's first clock tree no routed timing of it exists.
+     - The model passes. Open in timing: the loop does not appear among the top's worst paths at placement or after the clock tree, but the top is not routed, so no routed timing of it exists.
    * - R10
      - The top's fabric stages, bank registers, crossbar, compare logic, hold cells and repeaters add up to 23,000 cells or more, against 18,000.
      - minor
@@ -86,8 +86,8 @@ Review of the plan
      - A held completion that asked at every free turn halved the port's write slots for a whole host round trip.
      - minor
      - Each entry repeats at most once per 16 cycles, repeats take at most one request slot in four, and looks that are due take their turns in order.
-     - ``test=workload``, ``test=holds``
-     - ``test=holds`` passes. ``test=workload`` fails at 977 per mille, for the lost bids of L3 and not for repeats, which took at most one slot in 1,000 there.
+     - ``test=workload``, ``test=holds``, ``test=repeats``
+     - ``test=holds`` and ``test=repeats`` pass; ``test=repeats`` holds 16 completions and a claim of the port's own and measures at least 740 writes per mille against the 750 that the cap leaves. ``test=workload`` fails at 977 per mille, for the lost bids of L3 and not for repeats, which took at most one slot in 1,000 there.
    * - R12
      - A header that arrived just after its sequence was declared lost was counted twice.
      - minor

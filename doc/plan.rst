@@ -378,20 +378,25 @@ Clock trees
 The top balances its own registers and the macro clock pins against the partitions' ``core_clk`` pins, allowing for each partition's insertion delay.
 All eight partitions are the same hardened block, so that insertion delay is one figure taken from the partition's own run.
 
-===================================  ===========================  ====================
-Tree                                 Insertion delay              Skew
-===================================  ===========================  ====================
-``core_clk`` inside a partition      about 250 ps from its pin    40 ps
-``core_clk`` at the top's registers  matched to the partitions    40 ps
-``core_clk`` across both levels      600 ps at most               80 ps (limit 100 ps)
-``lnk_clk`` inside a partition       350 ps at most from its pin  80 ps
-===================================  ===========================  ====================
+===================================  ===========================  ====================  =========================================
+Tree                                 Insertion delay              Skew                  Measured (SS, estimated wires)
+===================================  ===========================  ====================  =========================================
+``core_clk`` inside a partition      about 250 ps from its pin    40 ps                 327 to 373 ps, 46 ps (route_port_2)
+``core_clk`` at the top's registers  matched to the partitions    40 ps                 759 to 887 ps after balance (cts_top_4)
+``core_clk`` across both levels      600 ps at most               80 ps (limit 100 ps)  about 745 to 887 ps, 142 ps (cts_top_4)
+``lnk_clk`` inside a partition       350 ps at most from its pin  80 ps                 235 to 293 ps, 19 ps (route_port_2)
+===================================  ===========================  ====================  =========================================
 
 Inside a partition, about 8,000 flops at about 20 per leaf buffer (at the 60 ps clock slew limit) need 400 leaf buffers.
 Three more levels with a fanout near 7 and the clock gates make about five stages, 45 ps each at SS, which with the wire from the inner pin is about 250 ps.
-At the top, partition 3's clock pin is about 560 µm from the clock port, about 330 ps of repeated trunk, so the farthest partition flop sees the clock after about 580 ps.
-That leaves only about 20 ps within the 600 ps target, down from 50 ps with the smaller outline, and nearer partitions get delay added at the top to match.
-The partition's own clock tree run gives the figure that decides it.
+At the top, ``core_clk`` runs on a trunk of our own (``flow/clock_trunk.tcl``) from the west port along the spine's centre line, with one LVT BUFx16f repeater per partition column (149 µm) and a tap at each column.
+At a tap, one buffer drives each of the column's two partition pins across half the spine, and one more drives the top's registers and clock gates of that stretch of the spine.
+The tree builder works only below those region buffers and the clock gates, and ``flow/clock_balance.tcl`` then adds delay buffers: first to line the partition pins up, then to bring the regions' mean and the partition flops' mean (pin plus the partition's own insertion) to one target, and last between each leaf net and its registers.
+The macros take the clock through a buffer of their own from the net one stage ahead of their bank's ungated registers.
+
+Partition 3's clock pin is 566 µm from the port along the trunk, and the repeated wire costs about 0.5 ps a micron at SS with the clock wire model, so the farthest pin sees the clock after about 420 ps.
+With the partition's own 327 to 373 ps (run route_port_2) its flops see it after about 780 to 830 ps, and the 600 ps target cannot be met from a port on the west edge at SS.
+It is listed as a miss with these figures (``runs/top_clock_trunk.rst``).
 The skew between levels comes from 40 ps inside a partition, 40 ps among the top's registers and the match of their means.
 We hold the means within 40 ps of each other, which gives the 80 ps between levels that the boundary budget needs, 20 ps inside the 100 ps limit.
 

@@ -152,3 +152,69 @@ DRC and routing do not exist yet at this stage.
      - 1,107
      - 5,334
      - port_route.rst
+   * - place_top_4
+     - e5ee8e0 (placement run on the flow of 3a31b75 with the rebuilt early views)
+     - uwt_top
+     - placement, global route trial
+     - +2.4 estimated
+     - 0 estimated
+     - not run
+     - 161 (M7 160) in the trial before the tree
+     - n/a
+     - 10,277
+     - top_clock_trunk.rst
+   * - cts_top_2
+     - e5ee8e0 less two fixes
+     - uwt_top
+     - trunk, clock tree, balance, repair
+     - -408.0 (SS)
+     - -133,761.9 (SS)
+     - met at SS and FF; buffers 7.36% of area
+     - n/a
+     - n/a
+     - not read
+     - top_clock_trunk.rst
+   * - cts_top_3
+     - e5ee8e0
+     - uwt_top
+     - trunk, clock tree and balance; stopped (macros on gated clocks)
+     - not read
+     - not read
+     - not run
+     - n/a
+     - n/a
+     - not read
+     - top_clock_trunk.rst
+   * - cts_top_4
+     - b726511
+     - uwt_top
+     - trunk, clock tree, balance, repair
+     - -260.2 (SS)
+     - -127,753.0 (SS)
+     - SS -2.0 ps, FF +1.7 ps; buffers 7.93% of area
+     - n/a
+     - n/a
+     - 11,841
+     - top_clock_trunk.rst
+   * - route_top_1, route_top_2
+     - b726511, c316f41
+     - uwt_top
+     - global route after the tree; both stopped without converging
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 11,841
+     - top_clock_trunk.rst
+   * - eco_port_1
+     - e5ee8e0
+     - uwt_port
+     - ECO on route_port_2; stopped in detailed routing pass 1
+     - not read
+     - not read
+     - FF -6.7 ps on placement estimates
+     - n/a
+     - 2,659 after pass 0
+     - not read
+     - port_eco.rst

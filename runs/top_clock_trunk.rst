@@ -73,3 +73,26 @@ partition pins                      413 to 418 ps            418 to 449 ps
 The pins of cts_top_4 spread by 31 ps because the second alignment, to the target less the partition's insertion, comes after the size trim.
 The partition's flops then see the clock at about 745 to 822 ps (pin plus 327 to 373 ps), and the top's registers at 759 to 887 ps, so the skew across both levels is about 142 ps on estimated wires, against 100 ps, and the insertion about 890 ps, against 600 ps.
 The remaining spread at the top comes from the tenth of the leaf nets that arrive after the leaf target, which delay buffers cannot make earlier.
+
+Timing after the tree
+---------------------
+
+After the tree and its repair (run cts_top_4), setup misses by 260 ps at SS (TNS -127,753 ps) and hold is met within 2 ps, with 9,259 hold buffers (7.93% of the cell area).
+Two kinds of path lead the setup report:
+
+.. code-block:: text
+
+   u_port_7 (fab_pl0_ready) -> u_fabric.g_port[7].u_pl0.u_out_gate.gate/ENA   -136.5  (clock gating check)
+   u_port_0 (lnk_clk_0)     -> lnk_out_data_0[10]                              -240.6  (output port)
+
+The first runs from partition 7's ready output, 657 ps after its clock pin, across the die to a clock gate of the fabric stage at the west edge, whose own clock comes at the root of its gated branch, about 270 ps before the registers below it.
+The second is a fault of the top's constraints: ``at_mean_arrival lnk_clk_0`` can only choose the partition's ``lnk_clk`` pin, the one clocked pin of that clock at this level, so the link ports' delays are counted from a point about 260 ps ahead of the partition's link flops.
+The top's link port delays must add the partition's link insertion.
+
+Global route after the tree
+---------------------------
+
+The route stage's first global route did not converge on the clocked top.
+The first attempt (run route_top_1) was at its 22nd of 50 extra iterations after 35 minutes, about 1.5 minutes an iteration.
+The second (run route_top_2) capped the extra iterations at ten and allowed the overflow that remained, but the router then repeated the ten iterations four times in 20 minutes and took the non-default rule off clock nets of the fabric stage (GRT-0273), so it too was stopped.
+The routing layer derates are the partition's (M2 0.55, M3 0.40, above 0.20), and 1,754 clock nets carry the trunk rule, most of them the short nets of the delay buffer chains.

@@ -7,10 +7,11 @@ Each port is a hardened partition (`uwt_port`, eight copies), and the top (`uwt_
 
 ![routed partition](runs/uwt_port_route.png)
 
-**Status: not signed off.** This is the first full pass.
-The partition is taken to GDS and its hand-off views, and `signoff` has run on it in every mode; the top is placed and has a first clock tree, which misses its targets by far, so it is not yet routed.
+**Status: not signed off.** This is the first full pass, still open.
+The partition is taken to GDS and its hand-off views, and `signoff` has run on it twice in every mode (16 checks pass in the second run).
+The top is placed and has a clock tree on a trunk of our own, but its global route after the tree has not converged, so it is not routed, streamed or signed off.
 The RTL is frozen at commit 6a7cacd (see "RTL freeze" in `doc/plan.rst`).
-Figures name their run in `runs/README.rst`: the bench on commit 6a7cacd, the partition on the flow of commit 8fd67a2, and the top's placement and clock tree on commits 83b7bd4 and 1401865.
+Figures name their run in `runs/README.rst`: the bench and mutants on commit 374281e, the partition's layout on the flow of commit 8fd67a2 with its second sign-off on commit b726511, and the top's placement and clock tree on commits e5ee8e0 and b726511.
 
 ## Targets and results
 
@@ -18,28 +19,30 @@ Figures name their run in `runs/README.rst`: the bench on commit 6a7cacd, the pa
 |---|---|---|---|
 | write rate, slowest port | 980 per mille | 977 on the default seed (975 to 980 over seeds 1 to 8), **missed** after three attempts | bench `test=workload` |
 | lookup latency, west edge to result register | 12 cycles | t+11 in the result register, t+16 on `lnk_out` (bound t+20) | bench `test=latency` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | `runs/signoff_port_second.rst` |
 | partition cells | about 23,000 | 30,223 routed (24,721 synthesized), **over** | `runs/port_route.rst` |
-| top cells of its own | about 18,000 | 70,916 placed, **over** | `runs/top_cts_first.rst` |
+| top cells of its own | about 18,000 | 70,857 placed, 11,841 um2 after the clock tree and its repair, **over** | `runs/top_clock_trunk.rst` |
 | setup at SS, `uwt_port` | 0 | -5.5 ps (17 endpoints, TNS -19.2 ps), **missed** | `runs/port_route.rst`, sign-off |
-| hold at SS, TT, FF, `uwt_port` | 0 | func +24.4 / -4.1 / -15.7 ps, shift -25.9 / -25.6 / -29.1 ps, **missed** | `runs/port_route.rst`, sign-off |
-| setup at SS, `uwt_top` | 0 | -71.4 ps after placement's global route trial, -316 ps after the first clock tree, **missed** | `runs/top_cts_first.rst` |
-| hold buffers | 8% (partition), 10% (top) | partition 7.64%; top not repaired | `scripts/check_targets.tcl` |
+| hold at SS, TT, FF, `uwt_port` | 0 | func +24.4 / -4.1 / -15.7 ps, shift met / met / -5.1 ps, **missed** | `runs/signoff_port_second.rst` |
+| setup at SS, `uwt_top` | 0 | -260 ps after the clock tree and its repair, **missed** | `runs/top_clock_trunk.rst` |
+| hold buffers | 8% (partition), 10% (top) | partition 7.64%; top 7.93% after the clock tree | `scripts/check_targets.tcl`, `runs/top_clock_trunk.rst` |
 | SLVT share | at most 35% | partition 0% (LVT 4.3%) | `scripts/check_targets.tcl` |
-| `core_clk` skew and insertion | 100 ps, 600 ps across levels | partition alone 46 ps, 327 to 373 ps (SS, estimated wires); top 764 to 1,235 ps, 471 ps skew, **missed** | `runs/port_route.rst`, `runs/top_cts_first.rst` |
+| `core_clk` skew and insertion | 100 ps, 600 ps across levels | about 142 ps and 890 ps at the top's clock tree (SS, estimated wires); partition alone 46 ps, 327 to 373 ps, **missed** | `runs/top_clock_trunk.rst`, `runs/port_route.rst` |
 | `lnk_clk` skew and insertion | 80 ps, 350 ps from the pin | 19 ps, 235 to 293 ps (SS, estimated wires) | `runs/port_route.rst` |
-| static IR drop | 1% partition, 2% top (3% in all) | not computed: sign-off takes the activity from the workload run, which misses its rate; top not built | sign-off |
+| static IR drop | 1% partition, 2% top (3% in all) | not computed: sign-off takes the activity from the workload run, which misses its rate; top not routed | sign-off |
 | DRC after routing, `uwt_port` | none | 1,107 after two routing passes, **missed** | `runs/port_route.rst` |
 
 ## What is closed and what is open
 
-Closed: the interface specification and plan, the review table, the two protocol models (`make model`), the RTL of both levels at full size (frozen), the testbench with its reference model and 100% line and branch coverage without the workload run, the constraints of both modes, scan insertion and stitching at both levels, the partition through detailed routing, fill, GDS and its views, and the top's floorplan, placement and first clock tree.
+Closed: the interface specification and plan, the review table, the two protocol models (`make model`), the RTL of both levels at full size (frozen), the testbench with its reference model (coverage without the workload run 98.9% of lines and 98.7% of branches in the partition, 99.3% and 99.2% at the top), mutants above their bars, the constraints of both modes, scan insertion and stitching at both levels, the partition through detailed routing, fill, GDS and its views, and the top's floorplan, placement and clock tree.
 The project's own checks exist and were each seen to fail on a bad input: the scan shift simulation, the four-state simulation, flat timing with the clock targets across the levels, and the check of hold-buffer area, SLVT share and utilization.
 
 Open (sign-off's misses and the project's own stand in `signoff/pending`):
-- The workload reaches 977 writes per 1000 cycles on its slowest port against 980. Three attempts missed it (credits and spine buffer, rebid priority, a second bid per port), and closing it needs two answers per port per cycle or more banks. While that run fails, sign-off computes no coverage and mutants cannot join CI.
+- The workload reaches 977 writes per 1000 cycles on its slowest port against 980. Three attempts missed it (credits and spine buffer, rebid priority, a second bid per port), and closing it needs two answers per port per cycle or more banks. While that run fails, sign-off computes no coverage, power or IR drop.
 - Cell counts are over the requirements' figures at both levels, and the locked planned sizes (46,000 and 36,000) are twice the requirements' figures, so sign-off's size check is looser than the specification; our own pending rows hold the requirements' figures.
-- The top's clock tree: the tree builder reaches the far partition pins only after about 600 ps and delays everything else to match, so the top needs a trunk of our own (`runs/top_cts_first.rst`). Until then the top is not repaired, routed, streamed or signed off, and flat timing across the levels has not run on routed data.
-- The partition's detailed route stops after two passes with 1,107 violations left, and its setup and hold misses are as in the table. The ECO stage exists (`make eco-uwt_port`) but has not run on it. In shift mode the link FIFOs' pointer crossings become paths of one clock and miss hold by up to 29 ps, with no constraint written for them yet.
+- The top's clock: the trunk and the delay-buffer balance give about 142 ps of skew and 890 ps of insertion across the levels on estimated wires. The 600 ps target cannot be met from the west port at SS, since the trunk alone takes about 420 ps to the farthest partition pin and the partition adds 327 to 373 ps (`runs/top_clock_trunk.rst`).
+- The top's global route after the tree does not converge, so the top is not routed, streamed or signed off, and flat timing, the clock targets across the levels and the scan shift simulation have not run on routed data. After the tree the top misses setup by 260 ps, and its link port constraints are counted from the partition's clock pin instead of its link flops.
+- The partition's detailed route stops after two passes with 1,107 violations left (31 LVS shorts, 17 DRC faults), and its setup and hold misses are as in the table. Its first ECO (`make eco-uwt_port`) rerouted every net in its first detailed pass and was stopped, so the fill stage still takes the route (`runs/port_eco.rst`). Port buffers are missing on 57 ports.
 - The 10 um channels get no rows under the kit's tap rule, so repeaters go in the spine and the edge strips.
 
 ## Using the repository
@@ -48,7 +51,7 @@ Open (sign-off's misses and the project's own stand in `signoff/pending`):
 |---|---|
 | `make ci` | the landing checks: sign-off's lock, design, bench and coverage groups on both levels, the partition through placement with its floorplan check (and the check's rejection of a bad input), the top's synthesis, `signoff run --early` on both levels, and the four-state simulation |
 | `make synth`, `make place` | synthesis and placement of both levels, into `build/` |
-| `make route-uwt_port`, `make final-uwt_port`, `make gds-uwt_port` | the partition's clock tree and routing, fill and extraction, and GDS; `make eco-uwt_port` runs the timing ECO on the routed database, which the fill stage does not take yet |
+| `make route-uwt_port`, `make final-uwt_port`, `make gds-uwt_port` | the partition's clock tree and routing, fill and extraction, and GDS; `make eco-uwt_port` runs the ECO (port buffers, timing repair, more routing passes) on the routed database, which the fill stage does not take yet |
 | `make views-uwt_port`, `make reports-uwt_port`, `make handoff-uwt_port` | its timing views and abstract, one corner a session, its timing reports per mode and corner, and the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, and the project's own checks (hours; outside CI) |
 | `make model` | the Murphi models of the messages and the bank pipeline (needs the Debian package `rumur`; about six minutes) |
