@@ -96,3 +96,20 @@ The route stage's first global route did not converge on the clocked top.
 The first attempt (run route_top_1) was at its 22nd of 50 extra iterations after 35 minutes, about 1.5 minutes an iteration.
 The second (run route_top_2) capped the extra iterations at ten and allowed the overflow that remained, but the router then repeated the ten iterations four times in 20 minutes and took the non-default rule off clock nets of the fabric stage (GRT-0273), so it too was stopped.
 The routing layer derates are the partition's (M2 0.55, M3 0.40, above 0.20), and 1,754 clock nets carry the trunk rule, most of them the short nets of the delay buffer chains.
+
+Three global route trials on the clocked top (run cts_top_4), each capped at ten extra iterations with the overflow allowed, showed where the time goes:
+
+=========================================  ===============================================
+Trial                                      Result
+=========================================  ===============================================
+trunk rule kept on 133 nets over 30 um     still repeating rounds of ten after 8 minutes
+as above, lighter derates (M2 0.35,        still repeating rounds of ten after 8 minutes
+M3 0.25, above 0.15)
+no trunk rule                              finished in 332 s, overflow 741 (M7 415, M5 115,
+                                           M3 85, M2 50, M4 44, M6 32)
+=========================================  ===============================================
+
+The rounds repeat while the router takes the rule off one congested clock net after another, so the rule is not the congestion's cause but makes each round a new one.
+The overflow lies over the northern partitions and along the west edge, on the clock nets of the fabric stage (about 80 overflowed cells each), because the placer put 878 fabric stage cells and 3,267 of the 9,259 hold buffers in the 10 um strips between the partitions and the die edge, and their nets cross the partitions on M7, the only layer open above them, where the straps leave some columns without a track.
+The hold buffers there sit on the link inputs, whose delays the top counts from the partition's clock pin (see the link budget above), so the two faults are one.
+The next top placement needs the strips kept free of the top's logic, and the link budgets settled between the levels.
