@@ -148,6 +148,18 @@ Work after the first review changed the architecture, and the plan was reviewed 
      - A start-up credit waits for a cycle without a grant.
      - found by counting credits in a probe of ``test=workload``
      - Fixed. No bench run counts a port's credits, so a return of the fault would go unseen (a listed weakness).
+   * - L7
+     - Partition 0 sends ``lnk_out_data`` 500 ps before the next edge, counted from the mean arrival of its link flops, 235 to 293 ps after its ``lnk_clk`` pin. The top sees only that pin, counts the same 500 ps from it, and reads the output 240.6 ps late after its clock tree. On the link inputs the top's view puts hold buffers that the partition's own budget does not ask for.
+     - serious
+     - None yet. The two levels must count the link budgets from one point, the partition's pin or its flops, and the plan must say which, since sign-off's port limits bind the delays at both levels.
+     - ``runs/top_clock_trunk.rst`` (run cts_top_4)
+     - Open.
+   * - L8
+     - The plan put partition 3's pin 330 ps from the clock port and the partition's own tree at 250 ps. The trunk of our own reaches that pin after about 420 ps at SS, and the routed partition's tree takes 327 to 373 ps, so its flops see the clock after about 780 to 830 ps against 600 ps.
+     - serious
+     - None within the floorplan. From a port on the west edge the trunk alone is about 0.5 ps a micron over 566 um at SS. The miss is listed with its figures.
+     - ``runs/top_clock_trunk.rst``, ``runs/port_route.rst``
+     - Open, listed.
 
 The fixes changed the architecture in five places.
 Each change was reviewed by the same method as the plan, by working a case through it step by step.
