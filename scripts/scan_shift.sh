@@ -20,11 +20,11 @@ case $level in
   *) level="" ;;
 esac
 case $bad in
-  ""|skip|break|enable) ;;
+  ""|skip|break|enable|stray) ;;
   *) level="" ;;
 esac
 if [ -z "$level" ]; then
-  echo "usage: $0 [--bad skip|break|enable] uwt_port PORT_NETLIST | uwt_top TOP_NETLIST PORT_NETLIST" >&2
+  echo "usage: $0 [--bad skip|break|enable|stray] uwt_port PORT_NETLIST | uwt_top TOP_NETLIST PORT_NETLIST" >&2
   exit 2
 fi
 

@@ -460,6 +460,46 @@ def library_modules(paths):
     return library
 
 
+def reset_copies(design, level, candidates, synchronizers):
+    """Flops of the level's own module that copy a synchronized reset.
+
+    A copy has D tied high and its reset pin driven by a reset synchronizer's
+    output through a few gates (buffers and the scan_mode override), so it is
+    one more synchronizer stage and stays off the chains like the others.
+    """
+    module = design.modules[level]
+    drivers = design.driver_map(module)
+    index_of = {name: index for index, (cell, name, pins) in enumerate(module.instances)}
+    stages = set(synchronizers)
+    found = []
+    for flop in candidates:
+        if "/" in flop or flop not in index_of:
+            continue
+        pins = design.connections(module, index_of[flop])
+        tie = pins.get("D")
+        driver = drivers.get(tie, [])
+        tied = tie in ("1'b1", "1'h1") or (len(driver) == 1 and driver[0][0] == "pin"
+                                            and module.instances[driver[0][1]][0].startswith("TIEHI"))
+        reaches = False
+        pending, seen = [(pins.get("RESETN"), 0)], set()
+        while pending and not reaches:
+            net, depth = pending.pop()
+            source = drivers.get(net, [])
+            if net in seen or depth > 8 or len(source) != 1 or source[0][0] != "pin":
+                continue
+            seen.add(net)
+            cell, name, _ = module.instances[source[0][1]]
+            if name in stages:
+                reaches = True
+            elif not is_sequential(cell) and cell in design.models:
+                for bit, input_net in design.connections(module, source[0][1]).items():
+                    if design.direction(cell, bit.split("[")[0]) == "input":
+                        pending.append((input_net, depth + 1))
+        if tied and reaches:
+            found.append(flop)
+    return found
+
+
 def testbench_files(level, module, chains, out):
     clocks = [port for port in module.port_order if re.search(r"clk", port)]
     resets = [port for port in module.port_order if re.search(r"rst_n", port)]
@@ -597,7 +637,11 @@ def main():
     # their asynchronous flops and are the only ones allowed off the chains.
     lockup = {latch for chain in chains for latch in chain["latches"]}
     synchronizers = sorted(flop for flop in other if re.search(r"reset.*\.stages\[", flop))
-    stray = sorted(set(other) - set(synchronizers) - lockup)
+    copies = reset_copies(design, args.level, sorted(set(other) - set(synchronizers) - lockup), synchronizers)
+    stray = sorted(set(other) - set(synchronizers) - lockup - set(copies))
+    if copies:
+        print(f"trace: {len(copies)} reset copies outside the chains, each a flop with D tied high"
+              f" whose reset comes from a reset synchronizer")
     print(f"trace: {len(scan)} scan flops, {len(reached)} on chains, {len(missed)} on none,"
           f" {len(twice)} on two; {len(synchronizers)} reset synchronizer flops outside")
     for label, names in (("on no chain", missed), ("on two chains", twice),

@@ -4,12 +4,28 @@
 import re
 import sys
 
-if len(sys.argv) != 4 or sys.argv[1] not in ("skip", "break", "enable"):
-    sys.exit("usage: scan_shift_edit_chain.py skip|break|enable NETLIST OUTPUT")
+if len(sys.argv) != 4 or sys.argv[1] not in ("skip", "break", "enable", "stray"):
+    sys.exit("usage: scan_shift_edit_chain.py skip|break|enable|stray NETLIST OUTPUT")
 mode, source, target = sys.argv[1:]
 
 with open(source) as handle:
     text = handle.read()
+
+# stray ties D of the first reset copy (an asynchronous-reset flop that
+# copies the synchronized reset) low, so it no longer copies a reset and
+# the trace must count it as a flop left off the chains.
+if mode == "stray":
+    copy = re.compile(r"(?m)^\s*DFFASRHQN\w+\s+(\\\S*reset_n\S*\s|\S*reset_n\S*)\s*\((.*?)\);", re.S)
+    found = sorted(copy.finditer(text), key=lambda match: match.group(1).strip())
+    if not found:
+        sys.exit(f"{source}: no reset copy to edit")
+    match = found[0]
+    start, end = match.span(2)
+    connections = re.sub(r"\.D\([^()]*\)", ".D(1'b0)", text[start:end], count=1)
+    with open(target, "w") as handle:
+        handle.write(text[:start] + connections + text[end:])
+    print(f"{match.group(1).strip()}: D tied low")
+    sys.exit(0)
 
 flop = re.compile(r"(?m)^\s*SDFH\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S)
 pin = re.compile(r"\.(\w+)\(([^()]*)\)")
