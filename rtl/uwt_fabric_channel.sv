@@ -1,4 +1,11 @@
 // Registered valid/ready stage with a one-word skid, ready driven from a flop
+//
+// The output and skid words load through enables on free-running flops, not
+// through clock gates. Both loads depend on out_ready, which comes from a
+// partition up to 450 um away or from a fabric port, and a clock gate takes
+// its enable several hundred picoseconds before the registers behind it see
+// the clock: with gates, the stage missed setup by 348 ps at SS on the gate
+// enables (run cts_top_6).
 
 module uwt_fabric_channel #(
   parameter int WIDTH    = 96,
@@ -6,7 +13,6 @@ module uwt_fabric_channel #(
 ) (
   input  logic             clock,
   input  logic             reset_n,
-  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -29,8 +35,6 @@ module uwt_fabric_channel #(
   logic             out_valid_next;
   logic             skid_valid_next;
   logic             holding_next;
-  logic             out_clock;
-  logic             skid_clock;
 
   assign take_in   = in_valid & in_ready;
   assign out_free  = ~out_valid | out_ready;
@@ -61,30 +65,20 @@ module uwt_fabric_channel #(
   end
 
   // Data
-  uwt_clock_gate u_out_gate (
-    .clock       (clock),
-    .enable      (out_load),
-    .scan_en     (scan_en),
-    .gated_clock (out_clock)
-  );
-
-  uwt_clock_gate u_skid_gate (
-    .clock       (clock),
-    .enable      (skid_load),
-    .scan_en     (scan_en),
-    .gated_clock (skid_clock)
-  );
-
   // The output word is stored inverted. The kit's flop has only an inverted output, which then
   // drives the pins directly instead of through an inverter on every bit.
-  always_ff @(posedge out_clock) begin
-    out_data_n <= ~(skid_valid ? skid_data : in_data);
+  always_ff @(posedge clock) begin
+    if (out_load) begin
+      out_data_n <= ~(skid_valid ? skid_data : in_data);
+    end
   end
 
   assign out_data = ~out_data_n;
 
-  always_ff @(posedge skid_clock) begin
-    skid_data <= in_data;
+  always_ff @(posedge clock) begin
+    if (skid_load) begin
+      skid_data <= in_data;
+    end
   end
 
 endmodule

@@ -3,7 +3,6 @@
 module uwt_fabric_stage (
   input  logic              clock,
   input  logic              reset_n,
-  input  logic              scan_en,
 
   // West edge
   input  logic [7:0]        fab_pl0_valid,
@@ -53,7 +52,6 @@ module uwt_fabric_stage (
     uwt_fabric_channel #(.WIDTH(84), .HOLD_OFF(1'b1)) u_pl0 (
       .clock       (clock),
       .reset_n     (reset_n),
-      .scan_en     (scan_en),
       .in_valid    (fab_pl0_valid[port]),
       .in_ready    (fab_pl0_ready[port]),
       .in_data     ({fab_pl0_hdr[port][95:58], fab_pl0_hdr[port][45:0]}),
@@ -76,7 +74,6 @@ module uwt_fabric_stage (
     uwt_fabric_channel #(.WIDTH(84)) u_pl1 (
       .clock       (clock),
       .reset_n     (reset_n),
-      .scan_en     (scan_en),
       .in_valid    (fab_pl1_valid[port]),
       .in_ready    (fab_pl1_ready[port]),
       .in_data     ({fab_pl1_hdr[port][95:58], fab_pl1_hdr[port][45:0]}),
@@ -96,7 +93,6 @@ module uwt_fabric_stage (
     logic        srsp_take;
     logic        srsp_valid;
     logic [31:0] srsp_data;
-    logic        srsp_clock;
 
     assign srsp_take             = fab_srsp_valid[port] & srsp_ready;
     assign fab_srsp_ready[port]  = srsp_ready;
@@ -113,22 +109,18 @@ module uwt_fabric_stage (
       end
     end
 
-    uwt_clock_gate u_srsp_gate (
-      .clock       (clock),
-      .enable      (srsp_take),
-      .scan_en     (scan_en),
-      .gated_clock (srsp_clock)
-    );
-
-    always_ff @(posedge srsp_clock) begin
-      srsp_data <= fab_srsp_data[port];
+    // The word loads through an enable rather than a clock gate, because the enable follows
+    // fab_srsp_valid from the west edge in the same cycle (see uwt_fabric_channel).
+    always_ff @(posedge clock) begin
+      if (srsp_take) begin
+        srsp_data <= fab_srsp_data[port];
+      end
     end
 
     // Responses
     uwt_fabric_channel #(.WIDTH(66)) u_rsp (
       .clock       (clock),
       .reset_n     (reset_n),
-      .scan_en     (scan_en),
       .in_valid    (port_rsp_valid[port]),
       .in_ready    (port_rsp_ready[port]),
       .in_data     (port_rsp_msg[port]),

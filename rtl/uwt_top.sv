@@ -218,7 +218,6 @@ module uwt_top (
   uwt_fabric_stage u_fabric (
     .clock           (core_clk),
     .reset_n         (fabric_reset_n),
-    .scan_en         (scan_en),
     .fab_pl0_valid   (fab_pl0_valid),
     .fab_pl0_ready   (fab_pl0_ready),
     .fab_pl0_hdr     (fab_pl0_hdr),
