@@ -530,6 +530,25 @@ module uwt_tb;
     model.link_reset_release(n, now_ps());
   endtask
 
+  // Link reset pulse that starts just after a core clock edge and ends before the next link clock edge, so
+  // that no link-side flop samples it and the link side sees it only through the reset synchronizers. The
+  // link edge keeps nearly the same distance from the core edge from one cycle to the next.
+  task automatic link_pulse(int n);
+    realtime core_edge;
+    realtime gap;
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge lnk_clk[n]);
+    gap = $realtime - core_edge;
+    @(posedge core_clk);
+    #0.01;
+    model.link_reset_assert(n, now_ps());
+    lnk_rst_n[n] = 0;
+    #(gap > 0.1 ? gap / 2.0 : 0.05);
+    lnk_rst_n[n] = 1;
+    model.link_reset_release(n, now_ps());
+  endtask
+
   // Power-up: every clock runs while both resets are held, then the directory clears
   task automatic start();
     repeat (24) @(negedge core_clk);
@@ -1145,7 +1164,14 @@ module uwt_tb;
     wait_cycles(200);
     reset_one_link(6);
     knobs.out_ready_percent[6] = 100;
-    wait_cycles(800);
+    wait_cycles(200);
+
+    // Short pulses in mid-traffic
+    for (int n = 1; n < PORTS; n += 3) begin
+      link_pulse(n);
+      wait_cycles(60);
+    end
+    wait_cycles(420);
     drain(2500);
     audit();
   endtask

@@ -50,6 +50,7 @@ module uwt_tb_link
 
   int cycle = 0;
   int reset_edges = 0;
+  bit reset_pulse = 0;
   int snoop_wait = 0;
   int last_epoch = 0;
   cpl_item completions[$];
@@ -126,10 +127,10 @@ module uwt_tb_link
     automatic bit live;
     t = now_ps();
     cycle++;
-    live = lnk_rst_n && !model.in_core_reset;
+    live = lnk_rst_n && !reset_pulse && !model.in_core_reset;
 
     // Transfers
-    if (lnk_rst_n) begin
+    if (lnk_rst_n && !reset_pulse) begin
       if (out_valid && out_ready) begin
         automatic write_rec w;
         w = model.lnk_out(PORT, out_data, t);
@@ -185,8 +186,9 @@ module uwt_tb_link
     prev_srsp_data = srsp_data;
 
     // Nothing moves while either side is in reset
-    if (!lnk_rst_n) reset_edges++;
+    if (!lnk_rst_n || reset_pulse) reset_edges++;
     else reset_edges = 0;
+    reset_pulse = 0;
     if (reset_edges >= 2 && (snp_ready || cpl_ready || out_valid || srsp_valid)) begin
       model.error(PORT, t, "link side ready or valid high during link reset");
     end
@@ -247,6 +249,16 @@ module uwt_tb_link
     // Readies
     out_ready_next = $urandom_range(99) < knobs.out_ready_percent[PORT];
     srsp_ready_next = $urandom_range(99) < knobs.srsp_ready_percent[PORT];
+  end
+
+  // A reset restarts the device at once, so that a pulse shorter than a clock cycle leaves no valid or
+  // ready standing at the next edge and is still seen as a restart there.
+  always @(negedge lnk_rst_n) begin
+    reset_pulse = 1;
+    snp_valid_q = 0;
+    cpl_valid_q = 0;
+    out_ready_q = 0;
+    srsp_ready_q = 0;
   end
 
   // Inputs change on the falling edge, away from the gated clocks inside the design
