@@ -1341,14 +1341,38 @@ module uwt_tb;
     audit();
   endtask
 
+  // Lines for snoops whose claims must find their set free
+  // A set holds one claim, so a snoop on another line of a claimed set is answered hit and waits. Lines are
+  // drawn until their set differs from that of every line snooped or chosen so far in the run.
+  bit [45:0] chosen_lines [$];
+
+  function automatic bit set_in_use(bit [45:0] line);
+    bit [3:0] bank = line_bank(line, model.key_now);
+    bit [6:0] index = line_index(line, model.key_now);
+    foreach (model.snoops_by_line[other]) begin
+      if (line_bank(other, model.key_now) == bank && line_index(other, model.key_now) == index) return 1;
+    end
+    foreach (chosen_lines[i]) begin
+      if (line_bank(chosen_lines[i], model.key_now) == bank && line_index(chosen_lines[i], model.key_now) == index) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit [45:0] unclaimed_line();
+    bit [45:0] line;
+    do line = knobs.random_line(); while (set_in_use(line));
+    chosen_lines.push_back(line);
+    return line;
+  endfunction
+
   // Claims held by a slow host: hold queue room, the repeat cap and the releases
   // Twelve held completions leave four of the 16 entries free, so unmarked completions must still pass.
   // With all 16 entries looking again, the port's own write stream must keep three request slots in four.
   bit repeat_window_done;
 
   task automatic held_completions_phase(int victim, int claimer);
-    bit [45:0] line = knobs.random_line();
-    bit [45:0] other = knobs.random_line();
+    bit [45:0] line = unclaimed_line();
+    bit [45:0] other = unclaimed_line();
     snoop_rec claim;
     write_rec plain [6];
     write_rec held [$];
@@ -1447,7 +1471,7 @@ module uwt_tb;
     bit [45:0] lines [$];
     int limit;
     for (int i = 0; i < count; i++) begin
-      line = knobs.random_line();
+      line = unclaimed_line();
       lines.push_back(line);
       knobs.host_delay_for_line[line].push_back(host_delay);
       knobs.snoop_requests[n].push_back(line);
@@ -1469,21 +1493,21 @@ module uwt_tb;
     snoop_rec found;
     bit [45:0] old_lines [$];
     for (int i = 0; i < 16; i++) begin
-      line = knobs.random_line();
+      line = unclaimed_line();
       old_lines.push_back(line);
       knobs.host_delay_for_line[line].push_back(300 + 8 * i);
       knobs.snoop_requests[n].push_back(line);
     end
     foreach (old_lines[i]) wait_fabric_snoop(old_lines[i], n, found);
     link_reset(n, 12);
-    for (int i = 0; i < 24; i++) knobs.snoop_requests[n].push_back(knobs.random_line());
+    for (int i = 0; i < 24; i++) knobs.snoop_requests[n].push_back(unclaimed_line());
   endtask
 
   // First look of a completion whose claim is already gone, while ten of the port's own claims are sent again
   // The repeats fill the cap, and a first look is not a repeat, so the completion must still leave at once.
   task automatic first_look_phase(int n, int claimer);
     bit [45:0] busy [10];
-    bit [45:0] line = knobs.random_line();
+    bit [45:0] line = unclaimed_line();
     snoop_rec claim;
     snoop_rec found;
     write_rec w;
@@ -1491,7 +1515,7 @@ module uwt_tb;
     int tag;
     int limit;
     foreach (busy[i]) begin
-      busy[i] = knobs.random_line();
+      busy[i] = unclaimed_line();
       knobs.host_delay_for_line[busy[i]].push_back(900);
       knobs.snoop_requests[claimer].push_back(busy[i]);
     end
@@ -1533,9 +1557,9 @@ module uwt_tb;
   // last completion enters the entry just left. Its look is a first look and takes no turn, so it must
   // leave within 40 cycles of the one before it.
   task automatic reuse_phase(int n, int claimer);
-    bit [45:0] long_line = knobs.random_line();
-    bit [45:0] short_line = knobs.random_line();
-    bit [45:0] gone_line = knobs.random_line();
+    bit [45:0] long_line = unclaimed_line();
+    bit [45:0] short_line = unclaimed_line();
+    bit [45:0] gone_line = unclaimed_line();
     snoop_rec long_claim;
     snoop_rec short_claim;
     snoop_rec gone_claim;
