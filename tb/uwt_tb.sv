@@ -1552,11 +1552,12 @@ module uwt_tb;
   endtask
 
   // A completion that enters the full hold queue as another leaves
-  // Fifteen completions wait on a long claim and take the repeat looks in turn. A sixteenth waits on a short
-  // claim, and behind it on lnk_cpl a completion whose claim is already gone. When the short claim goes, the
+  // Fifteen completions wait on a long claim and take the repeat looks in turn. One more waits on a short
+  // claim, and behind them on lnk_cpl a completion whose claim is already gone. When the short claim goes, the
   // last completion enters the entry just left. Its look is a first look and takes no turn, so it must
-  // leave within 40 cycles of the one before it.
-  task automatic reuse_phase(int n, int claimer);
+  // leave within 40 cycles of the one before it. The completion on the short claim arrives after
+  // short_place of the fifteen, so that the entry it leaves is the last one taken or one among the others.
+  task automatic reuse_phase(int n, int claimer, int short_place);
     bit [45:0] long_line = unclaimed_line();
     bit [45:0] short_line = unclaimed_line();
     bit [45:0] gone_line = unclaimed_line();
@@ -1581,10 +1582,14 @@ module uwt_tb;
     if (long_claim == null || short_claim == null) return;
 
     // Sixteen held
-    for (int i = 0; i < 15; i++) void'(push_write(n, 0, long_line, cycle + 1));
+    for (int i = 0; i < short_place; i++) void'(push_write(n, 0, long_line, cycle + 1));
     wait_cycles(20);
     short_write = push_write(n, 0, short_line, cycle + 1);
     short_tag = int'(header_tag(short_write.header));
+    if (short_place < 15) begin
+      wait_cycles(20);
+      for (int i = short_place; i < 15; i++) void'(push_write(n, 0, long_line, cycle + 1));
+    end
     limit = cycle + 300;
     while (model.marked_in_flight(n) < 16 && cycle < limit) @(posedge core_clk);
 
@@ -1636,7 +1641,11 @@ module uwt_tb;
       end
       begin
         wait (repeat_window_done);
-        reuse_phase(4, 3);
+        reuse_phase(4, 3, 15);
+      end
+      begin
+        wait (repeat_window_done);
+        reuse_phase(0, 5, 4);
       end
     join
     drain(2500);
