@@ -1616,6 +1616,95 @@ module uwt_tb;
     end
   endtask
 
+  function automatic bit all_delivered(bit [45:0] lines [$], int n);
+    snoop_rec found;
+    foreach (lines[i]) begin
+      found = snoop_on_line(lines[i], n);
+      if (found == null) return 0;
+      if (found.device_ps < 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // First claims while the port's own claims are sent again
+  // Seven snoops wait on lines that another port claims, so that their claims are sent again and fill the
+  // repeat cap. A snoop on a free line then needs only a first claim, which is not a repeat, so it must reach
+  // the fabric within 40 cycles of its transfer on lnk_snp. Beforehand eight snoops each meet a taken set
+  // once, so that the slots used here have sent repeats before, and none of that may carry over.
+  task automatic first_claim_phase(int n, int claimer);
+    bit [45:0] early [$];
+    bit [45:0] waiting [$];
+    bit [45:0] fresh [$];
+    bit [45:0] line;
+    snoop_rec found;
+    longint delay;
+    longint slowest = 0;
+    int limit;
+
+    // Eight claims answered hit, then written once the other port's claims go
+    for (int i = 0; i < 8; i++) begin
+      line = unclaimed_line();
+      early.push_back(line);
+      knobs.host_delay_for_line[line].push_back(100);
+      knobs.snoop_requests[claimer].push_back(line);
+    end
+    foreach (early[i]) wait_fabric_snoop(early[i], claimer, found);
+    foreach (early[i]) knobs.snoop_requests[n].push_back(early[i]);
+    limit = cycle + 1000;
+    while (!all_delivered(early, n) && cycle < limit) @(posedge core_clk);
+    if (!all_delivered(early, n)) begin
+      model.error(n, now_ps(), "responses to eight snoops on lines claimed by another port not delivered within 1000 cycles");
+      return;
+    end
+
+    // Seven claims sent again for the rest of the phase
+    for (int i = 0; i < 7; i++) begin
+      line = unclaimed_line();
+      waiting.push_back(line);
+      knobs.host_delay_for_line[line].push_back(600);
+      knobs.snoop_requests[claimer].push_back(line);
+    end
+    foreach (waiting[i]) wait_fabric_snoop(waiting[i], claimer, found);
+    foreach (waiting[i]) knobs.snoop_requests[n].push_back(waiting[i]);
+    wait_cycles(80);
+
+    // Snoops on free lines, at most eight unanswered, so that each finds a free slot at once
+    limit = cycle + 1000;
+    while (fresh.size() < 32 && cycle < limit) begin
+      int open = 0;
+      foreach (fresh[i]) begin
+        found = snoop_on_line(fresh[i], n);
+        if (found == null) open++;
+        else if (found.device_ps < 0) open++;
+      end
+      if (open < 8) begin
+        line = unclaimed_line();
+        fresh.push_back(line);
+        knobs.host_delay_for_line[line].push_back(20);
+        knobs.snoop_requests[n].push_back(line);
+      end
+      @(posedge core_clk);
+    end
+    while (!all_delivered(fresh, n) && cycle < limit) @(posedge core_clk);
+    foreach (fresh[i]) begin
+      found = snoop_on_line(fresh[i], n);
+      if (found == null) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h was not taken on lnk_snp", fresh[i]));
+        continue;
+      end
+      if (found.fabric_ps < 0) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h did not reach the fabric", fresh[i]));
+        continue;
+      end
+      delay = (found.fabric_ps - found.snoop_ps) / model.core_period_ps;
+      if (delay > slowest) slowest = delay;
+      if (delay > 40) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h reached the fabric %0d cycles after lnk_snp while the port's claims were sent again", fresh[i], delay));
+      end
+    end
+    $display("NOTE port %0d: snoops on free lines reached the fabric at most %0d cycles after lnk_snp, with seven claims sent again", n, slowest);
+  endtask
+
   task automatic test_repeats();
     for (int n = 0; n < PORTS; n++) begin
       knobs.cpl_delay_min[n] = 10;
@@ -1646,6 +1735,7 @@ module uwt_tb;
       begin
         wait (repeat_window_done);
         reuse_phase(0, 5, 4);
+        first_claim_phase(0, 5);
       end
     join
     drain(2500);
