@@ -530,6 +530,25 @@ module uwt_tb;
     model.link_reset_release(n, now_ps());
   endtask
 
+  // Link reset pulse that starts just after a core clock edge and ends before the next link clock edge, so
+  // that no link-side flop samples it and the link side sees it only through the reset synchronizers. The
+  // link edge keeps nearly the same distance from the core edge from one cycle to the next.
+  task automatic link_pulse(int n);
+    realtime core_edge;
+    realtime gap;
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge lnk_clk[n]);
+    gap = $realtime - core_edge;
+    @(posedge core_clk);
+    #0.01;
+    model.link_reset_assert(n, now_ps());
+    lnk_rst_n[n] = 0;
+    #(gap > 0.1 ? gap / 2.0 : 0.05);
+    lnk_rst_n[n] = 1;
+    model.link_reset_release(n, now_ps());
+  endtask
+
   // Power-up: every clock runs while both resets are held, then the directory clears
   task automatic start();
     repeat (24) @(negedge core_clk);
@@ -1145,7 +1164,14 @@ module uwt_tb;
     wait_cycles(200);
     reset_one_link(6);
     knobs.out_ready_percent[6] = 100;
-    wait_cycles(800);
+    wait_cycles(200);
+
+    // Short pulses in mid-traffic
+    for (int n = 1; n < PORTS; n += 3) begin
+      link_pulse(n);
+      wait_cycles(60);
+    end
+    wait_cycles(420);
     drain(2500);
     audit();
   endtask
@@ -1315,14 +1341,38 @@ module uwt_tb;
     audit();
   endtask
 
+  // Lines for snoops whose claims must find their set free
+  // A set holds one claim, so a snoop on another line of a claimed set is answered hit and waits. Lines are
+  // drawn until their set differs from that of every line snooped or chosen so far in the run.
+  bit [45:0] chosen_lines [$];
+
+  function automatic bit set_in_use(bit [45:0] line);
+    bit [3:0] bank = line_bank(line, model.key_now);
+    bit [6:0] index = line_index(line, model.key_now);
+    foreach (model.snoops_by_line[other]) begin
+      if (line_bank(other, model.key_now) == bank && line_index(other, model.key_now) == index) return 1;
+    end
+    foreach (chosen_lines[i]) begin
+      if (line_bank(chosen_lines[i], model.key_now) == bank && line_index(chosen_lines[i], model.key_now) == index) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit [45:0] unclaimed_line();
+    bit [45:0] line;
+    do line = knobs.random_line(); while (set_in_use(line));
+    chosen_lines.push_back(line);
+    return line;
+  endfunction
+
   // Claims held by a slow host: hold queue room, the repeat cap and the releases
   // Twelve held completions leave four of the 16 entries free, so unmarked completions must still pass.
   // With all 16 entries looking again, the port's own write stream must keep three request slots in four.
   bit repeat_window_done;
 
   task automatic held_completions_phase(int victim, int claimer);
-    bit [45:0] line = knobs.random_line();
-    bit [45:0] other = knobs.random_line();
+    bit [45:0] line = unclaimed_line();
+    bit [45:0] other = unclaimed_line();
     snoop_rec claim;
     write_rec plain [6];
     write_rec held [$];
@@ -1421,7 +1471,7 @@ module uwt_tb;
     bit [45:0] lines [$];
     int limit;
     for (int i = 0; i < count; i++) begin
-      line = knobs.random_line();
+      line = unclaimed_line();
       lines.push_back(line);
       knobs.host_delay_for_line[line].push_back(host_delay);
       knobs.snoop_requests[n].push_back(line);
@@ -1443,21 +1493,21 @@ module uwt_tb;
     snoop_rec found;
     bit [45:0] old_lines [$];
     for (int i = 0; i < 16; i++) begin
-      line = knobs.random_line();
+      line = unclaimed_line();
       old_lines.push_back(line);
       knobs.host_delay_for_line[line].push_back(300 + 8 * i);
       knobs.snoop_requests[n].push_back(line);
     end
     foreach (old_lines[i]) wait_fabric_snoop(old_lines[i], n, found);
     link_reset(n, 12);
-    for (int i = 0; i < 24; i++) knobs.snoop_requests[n].push_back(knobs.random_line());
+    for (int i = 0; i < 24; i++) knobs.snoop_requests[n].push_back(unclaimed_line());
   endtask
 
   // First look of a completion whose claim is already gone, while ten of the port's own claims are sent again
   // The repeats fill the cap, and a first look is not a repeat, so the completion must still leave at once.
   task automatic first_look_phase(int n, int claimer);
     bit [45:0] busy [10];
-    bit [45:0] line = knobs.random_line();
+    bit [45:0] line = unclaimed_line();
     snoop_rec claim;
     snoop_rec found;
     write_rec w;
@@ -1465,7 +1515,7 @@ module uwt_tb;
     int tag;
     int limit;
     foreach (busy[i]) begin
-      busy[i] = knobs.random_line();
+      busy[i] = unclaimed_line();
       knobs.host_delay_for_line[busy[i]].push_back(900);
       knobs.snoop_requests[claimer].push_back(busy[i]);
     end
@@ -1502,14 +1552,15 @@ module uwt_tb;
   endtask
 
   // A completion that enters the full hold queue as another leaves
-  // Fifteen completions wait on a long claim and take the repeat looks in turn. A sixteenth waits on a short
-  // claim, and behind it on lnk_cpl a completion whose claim is already gone. When the short claim goes, the
+  // Fifteen completions wait on a long claim and take the repeat looks in turn. One more waits on a short
+  // claim, and behind them on lnk_cpl a completion whose claim is already gone. When the short claim goes, the
   // last completion enters the entry just left. Its look is a first look and takes no turn, so it must
-  // leave within 40 cycles of the one before it.
-  task automatic reuse_phase(int n, int claimer);
-    bit [45:0] long_line = knobs.random_line();
-    bit [45:0] short_line = knobs.random_line();
-    bit [45:0] gone_line = knobs.random_line();
+  // leave within 40 cycles of the one before it. The completion on the short claim arrives after
+  // short_place of the fifteen, so that the entry it leaves is the last one taken or one among the others.
+  task automatic reuse_phase(int n, int claimer, int short_place);
+    bit [45:0] long_line = unclaimed_line();
+    bit [45:0] short_line = unclaimed_line();
+    bit [45:0] gone_line = unclaimed_line();
     snoop_rec long_claim;
     snoop_rec short_claim;
     snoop_rec gone_claim;
@@ -1531,10 +1582,14 @@ module uwt_tb;
     if (long_claim == null || short_claim == null) return;
 
     // Sixteen held
-    for (int i = 0; i < 15; i++) void'(push_write(n, 0, long_line, cycle + 1));
+    for (int i = 0; i < short_place; i++) void'(push_write(n, 0, long_line, cycle + 1));
     wait_cycles(20);
     short_write = push_write(n, 0, short_line, cycle + 1);
     short_tag = int'(header_tag(short_write.header));
+    if (short_place < 15) begin
+      wait_cycles(20);
+      for (int i = short_place; i < 15; i++) void'(push_write(n, 0, long_line, cycle + 1));
+    end
     limit = cycle + 300;
     while (model.marked_in_flight(n) < 16 && cycle < limit) @(posedge core_clk);
 
@@ -1559,6 +1614,95 @@ module uwt_tb;
     if (cycle - short_out > 40) begin
       model.error(n, now_ps(), $sformatf("completion of tag %h, its claim already answered, left %0d cycles after a hold queue entry was freed for it", gone_tag, cycle - short_out));
     end
+  endtask
+
+  function automatic bit all_delivered(bit [45:0] lines [$], int n);
+    snoop_rec found;
+    foreach (lines[i]) begin
+      found = snoop_on_line(lines[i], n);
+      if (found == null) return 0;
+      if (found.device_ps < 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // First claims while the port's own claims are sent again
+  // Seven snoops wait on lines that another port claims, so that their claims are sent again and fill the
+  // repeat cap. A snoop on a free line then needs only a first claim, which is not a repeat, so it must reach
+  // the fabric within 40 cycles of its transfer on lnk_snp. Beforehand eight snoops each meet a taken set
+  // once, so that the slots used here have sent repeats before, and none of that may carry over.
+  task automatic first_claim_phase(int n, int claimer);
+    bit [45:0] early [$];
+    bit [45:0] waiting [$];
+    bit [45:0] fresh [$];
+    bit [45:0] line;
+    snoop_rec found;
+    longint delay;
+    longint slowest = 0;
+    int limit;
+
+    // Eight claims answered hit, then written once the other port's claims go
+    for (int i = 0; i < 8; i++) begin
+      line = unclaimed_line();
+      early.push_back(line);
+      knobs.host_delay_for_line[line].push_back(100);
+      knobs.snoop_requests[claimer].push_back(line);
+    end
+    foreach (early[i]) wait_fabric_snoop(early[i], claimer, found);
+    foreach (early[i]) knobs.snoop_requests[n].push_back(early[i]);
+    limit = cycle + 1000;
+    while (!all_delivered(early, n) && cycle < limit) @(posedge core_clk);
+    if (!all_delivered(early, n)) begin
+      model.error(n, now_ps(), "responses to eight snoops on lines claimed by another port not delivered within 1000 cycles");
+      return;
+    end
+
+    // Seven claims sent again for the rest of the phase
+    for (int i = 0; i < 7; i++) begin
+      line = unclaimed_line();
+      waiting.push_back(line);
+      knobs.host_delay_for_line[line].push_back(600);
+      knobs.snoop_requests[claimer].push_back(line);
+    end
+    foreach (waiting[i]) wait_fabric_snoop(waiting[i], claimer, found);
+    foreach (waiting[i]) knobs.snoop_requests[n].push_back(waiting[i]);
+    wait_cycles(80);
+
+    // Snoops on free lines, at most eight unanswered, so that each finds a free slot at once
+    limit = cycle + 1000;
+    while (fresh.size() < 32 && cycle < limit) begin
+      int open = 0;
+      foreach (fresh[i]) begin
+        found = snoop_on_line(fresh[i], n);
+        if (found == null) open++;
+        else if (found.device_ps < 0) open++;
+      end
+      if (open < 8) begin
+        line = unclaimed_line();
+        fresh.push_back(line);
+        knobs.host_delay_for_line[line].push_back(20);
+        knobs.snoop_requests[n].push_back(line);
+      end
+      @(posedge core_clk);
+    end
+    while (!all_delivered(fresh, n) && cycle < limit) @(posedge core_clk);
+    foreach (fresh[i]) begin
+      found = snoop_on_line(fresh[i], n);
+      if (found == null) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h was not taken on lnk_snp", fresh[i]));
+        continue;
+      end
+      if (found.fabric_ps < 0) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h did not reach the fabric", fresh[i]));
+        continue;
+      end
+      delay = (found.fabric_ps - found.snoop_ps) / model.core_period_ps;
+      if (delay > slowest) slowest = delay;
+      if (delay > 40) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h reached the fabric %0d cycles after lnk_snp while the port's claims were sent again", fresh[i], delay));
+      end
+    end
+    $display("NOTE port %0d: snoops on free lines reached the fabric at most %0d cycles after lnk_snp, with seven claims sent again", n, slowest);
   endtask
 
   task automatic test_repeats();
@@ -1586,7 +1730,12 @@ module uwt_tb;
       end
       begin
         wait (repeat_window_done);
-        reuse_phase(4, 3);
+        reuse_phase(4, 3, 15);
+      end
+      begin
+        wait (repeat_window_done);
+        reuse_phase(0, 5, 4);
+        first_claim_phase(0, 5);
       end
     join
     drain(2500);
