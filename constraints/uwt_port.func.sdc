@@ -47,21 +47,21 @@ set_output_delay {*}$core_outside -max 650 $core_outputs
 set_output_delay {*}$core_outside -min -95 $core_outputs
 
 # Link side
-# The link pins of the top lie 10 um away, so the die edge budgets of 550 ps
-# in and 500 ps out grow by 10 ps for that wire.
-# The two levels count these budgets from different points. Here they count
-# from the mean arrival at the link flops, 200 to 260 ps after the lnk_clk pin
-# at SS. The top's lnk_clk_n reaches no register of its own, so there they
-# count from the clock's edge at the port, 10 um from this level's pin. Each
-# bound takes the tighter of the two: the latest input and the earliest
-# output from the link flops, the earliest input and the latest output from
-# the pin. The partition then repairs the link inputs' hold inside itself,
-# and its link outputs leave in time for the top.
-# OpenSTA keeps one reference point for each port and clock, so all four
-# bounds count from the clock's edge, and the two that belong to the flops
-# add their mean arrival. A session with several corners takes, for each
-# bound, the mean of the corner where that bound binds: the largest for the
-# inputs' setup (SS) and the smallest for the outputs' hold (FF).
+# The inputs count both bounds from the mean arrival at the link flops, as
+# the specification counts the link budgets: the latest 550 ps after it, and
+# 10 ps more for the wire to the top's pin, and the earliest at it. The
+# top's lnk_clk_n reaches no register of its own, so the top counts from the
+# clock's edge at its port and puts the hold delay that this level's tree
+# asks for (its insertion, 200 to 280 ps at SS) on its side of the pins,
+# between its port buffers and this level's pins (doc/plan.rst, "Link
+# budgets between the levels").
+# The outputs count their latest bound from the lnk_clk pin, so that they
+# reach the top's ports in time: 500 ps at the die edge, 40 ps of the top's
+# clock wire from its port to this level's pin and 50 ps of its port buffer.
+# The earliest output counts from the link flops' mean arrival. OpenSTA
+# keeps one reference point for each port and clock, so the output bounds
+# both count from the clock's edge and the earliest adds the mean, in a
+# session with several corners the smallest (FF), where it binds.
 proc link_flop_arrival {pick} {
   lassign [::clock_arrival::measure lnk_clk] name pins means
   if {![dict size $means]} {
@@ -69,13 +69,13 @@ proc link_flop_arrival {pick} {
   }
   return [sta::time_sta_ui [tcl::mathfunc::$pick {*}[dict values $means]]]
 }
+set link_outside [at_mean_arrival lnk_clk]
 set link_inputs [get_ports -filter "direction == input" {lnk_*_valid lnk_*_ready lnk_*_data}]
 set link_outputs [get_ports -filter "direction == output" {lnk_*_valid lnk_*_ready lnk_*_data}]
-set_input_delay -clock lnk_clk -max [expr {560 + [link_flop_arrival max]}] $link_inputs
-set_input_delay -clock lnk_clk -min 0 $link_inputs
-set_output_delay -clock lnk_clk -max 510 $link_outputs
+set_input_delay {*}$link_outside -max 560 $link_inputs
+set_input_delay {*}$link_outside -min 0 $link_inputs
+set_output_delay -clock lnk_clk -max 590 $link_outputs
 set_output_delay -clock lnk_clk -min [expr {-[link_flop_arrival min]}] $link_outputs
-set link_outside [at_mean_arrival lnk_clk]
 
 # Scan ports
 # Chain 3 runs on lnk_clk, so its ends are timed against that clock.

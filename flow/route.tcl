@@ -72,7 +72,12 @@ report_slack $report "After global route"
 global_route -start_incremental
 repair_design
 if {$repair_after_tree} {
+  # Scan flops may be resized here. A link output leaves its register
+  # through the flop's QN alone, and the SDFHx1 took 125 ps of the 380 ps
+  # that the partition has for it at SS (run route_port_5).
+  unset_dont_use [get_lib_cells SDFH*]
   repair_timing -setup -setup_margin 0
+  set_dont_use [get_lib_cells SDFH*]
   repair_timing -hold -hold_margin 5 -setup_margin 0
 }
 detailed_placement

@@ -3,6 +3,17 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Buffer beside a scan port, legalized with the rest after placement
+proc scan_port_buffer {bterm input_net output_net name} {
+  global block port_buffer_cell
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_port {iterm} {
   set net [$iterm getNet]
@@ -112,7 +123,19 @@ dict for {port chains} $scan_chains {
     }
 
     # Stitch
-    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+    # The port buffers went in before the chains, so in a partition each scan
+    # port gets its own buffer here (sign-off found scan_in[1] and scan_out[0]
+    # meeting their flops directly, run route_port_3). At the top the chains'
+    # first flops lie far from the west pins, and a buffer beside the pin
+    # drove a 109 fF wire that placement repair left alone (trial
+    # top_spine150), so the top's scan ports keep the placement's buffers.
+    set scan_in [$block findBTerm scan_in\[$chain\]]
+    if {[info exists ::scan_port_buffers]} {
+      set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+      scan_port_buffer $scan_in [$scan_in getNet] $previous scan_in_buffer_$chain
+    } else {
+      set previous [$scan_in getNet]
+    }
     foreach flop $members {
       [$flop findITerm SI] connect $previous
       set previous [output_net [$flop findITerm QN]]
@@ -122,7 +145,13 @@ dict for {port chains} $scan_chains {
     set scan_out [$block findBTerm scan_out\[$chain\]]
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    if {[info exists ::scan_port_buffers]} {
+      set port_net [odb::dbNet_create $block scan_out_buffered_$chain]
+      $scan_out connect $port_net
+      scan_port_buffer $scan_out $previous $port_net scan_out_buffer_$chain
+    } else {
+      $scan_out connect $previous
+    }
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       set loads 0
       foreach iterm [$old_net getITerms] {

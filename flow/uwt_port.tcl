@@ -72,4 +72,6 @@ set route_end_iteration 4
 set repair_after_tree 1
 
 # Port buffers
+# Scan ports get theirs when the chains are stitched (flow/stitch.tcl).
 set port_buffer_cell BUFx4_ASAP7_75t_R
+set scan_port_buffers 1
