@@ -328,27 +328,29 @@ The partition's link constraints add 10 ps to the top's figures for that crossin
 Link budgets between the levels
 """""""""""""""""""""""""""""""
 
-``lnk_clk_n`` reaches no register of the top's own, so the top counts its link budgets from the clock's edge at the die-edge port, while the partition counts them from the mean arrival at its link flops, 200 to 260 ps after its ``lnk_clk`` pin at SS.
-Counted from the pin, the partition's outputs left 240 ps too late for the top, and the top put hold buffers on the link inputs that the partition's own budget did not ask for (review row L7, run cts_top_4).
-Sign-off's port limits bind both levels, so the partition now takes the tighter of the two counts for each bound:
+``lnk_clk_n`` reaches no register of the top's own, so the top counts its link budgets from the clock's edge at the die-edge port, while the partition counts them from the mean arrival at its link flops, about 200 to 280 ps after its ``lnk_clk`` pin at SS.
+Sign-off's port limits bind both levels, at least 550 ps for the latest input and 500 ps for the latest output, and no earliest input or output later than the point they count from.
+
+Counting the earliest link input from the pin, as the partition did up to run route_port_4, puts the whole hold delay that the link tree asks for inside the partition; with the latest input counted from the link flops, an input then has little more than 100 ps between its shortest and its longest branch at SS, and the snoop and ready inputs did not fit (``runs/link_window.rst``).
+The partition therefore counts both input bounds from its link flops, as the specification does, and the top, which counts the earliest input from its port, puts the hold delay on its side of the partition's pins, between its fixed port buffers and the pins:
 
 =====================  ==================================  ==================================
 Bound                  Counted from                        Value in the partition's SDC
 =====================  ==================================  ==================================
 input, latest          the mean arrival at the link flops  560 ps after it
-input, earliest        the ``lnk_clk`` pin                 0 ps after it
-output, latest         the ``lnk_clk`` pin                 510 ps before the next edge there
+input, earliest        the mean arrival at the link flops  0 ps after it
+output, latest         the ``lnk_clk`` pin                 590 ps before the next edge there
 output, earliest       the mean arrival at the link flops  0 ps after it
 =====================  ==================================  ==================================
 
-OpenSTA keeps one reference point for each port and clock, so the SDC counts all four from the clock's edge and adds the flops' mean arrival to the two that belong to them; in a session with several corners it takes the smallest mean.
-The partition then repairs the link inputs' hold inside itself (about the link tree's insertion at FF, 100 to 150 ps of delay on each input), and its link flops must reach their pins within 460 ps of the pin's edge at SS, insertion included, so they sit at the outer edge and drive the pins through the port buffers alone.
-The top needs no link logic beyond the port buffers, which stand fixed in the die-edge strips beside their ports.
+The inputs' 10 ps over the specification's 550 ps are the wire from the top's port buffer to the partition's pin.
+The outputs' 590 ps are the specification's 500 ps at the die edge, about 40 ps of the top's ``lnk_clk_n`` wire from its port to the partition's pin and about 50 ps of the top's port buffer, so a link output leaves the partition's pin within 380 ps of the pin's clock edge at SS, its clock tree included.
 
-These bounds leave a link input little room at SS.
-Its earliest change must reach the flop after the flop's clock, 218 to 279 ps after the pin's edge in run route_port_3, and its latest must arrive within about 380 ps of the flops' mean arrival (250 ps), so one input's shortest and longest branch may differ by little more than 100 ps before derates.
-Inputs that go straight into a register fit; the snoop inputs through their three gates and the ready inputs through the FIFOs' read logic do not, and they carry the partition's worst setup and hold misses (``runs/link_window.rst``).
-A link tree whose gated FIFO words are as shallow as its registers, or hold delay at the top ahead of the partition's pins, would widen it; neither is built yet.
+At the top, a link input then needs delay between its port buffer and the partition's pin of about the partition's link insertion at each corner, less its own path to the flop.
+The top's clock tree stage leaves those nets free for hold repair and holds only the port nets, whose fixed buffers the repair could not move (``flow/cts.tcl``).
+Counted against the latest input, the top's delay costs no setup there, since the partition's view takes the same insertion off the required time; in flat timing, which counts both bounds from the link flops, it does, and the link inputs' window there is about 420 ps less that delay.
+
+The clock trees of both levels are built from LVT buffers, which shortens the link insertion and with it the hold delay at the top and the link outputs' path.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
@@ -565,3 +567,16 @@ The RTL is frozen at commit 6a7cacd.
 The last changes were the top's reset tree and registered start-up flag, which the first top placement's global route called for, and the start-up credit fix (review row L6).
 Coverage runs in CI from here on.
 Flat timing and the top's routed timing have not run yet, so they may still call for a change, and any later RTL change needs a reason from a report, a review or a failing test.
+
+Changes after the freeze:
+
+==========  ==============================================  ==========================================================
+Commit      Change                                          Reason
+==========  ==============================================  ==========================================================
+8d1f2d3     The fabric stage's output, skid and snoop       The top's clock tree stage missed setup by 348 ps at SS
+            response words load through enables on free     on those gates' enables (run cts_top_6). Their enables
+            flops, not through clock gates.                 follow ``out_ready`` or ``fab_srsp_valid`` in the same
+                                                            cycle, and a gate takes its enable several hundred
+                                                            picoseconds before its registers see the clock.
+==========  ==============================================  ==========================================================
+

@@ -60,8 +60,12 @@ if {[info exists clock_trunk_buffer]} {
 
 # Clock tree
 set stage_start [clock seconds]
-set clock_buffers [list BUFx12_ASAP7_75t_$primary_suffix BUFx8_ASAP7_75t_$primary_suffix \
-  BUFx4_ASAP7_75t_$primary_suffix]
+# The tree's buffers are LVT. With RVT ones the partition's link flops saw
+# their clock 218 to 279 ps after the pin at SS (run route_port_3), and that
+# insertion is both the hold delay that every link input needs and part of
+# every link output's path to the top's ports; core_clk crossed both levels
+# in about 970 ps against 600.
+set clock_buffers [list BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L]
 clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -apply_ndr none {*}$tree_options
@@ -241,9 +245,11 @@ report_slack $report "Slack before repair"
 # The top's link port buffers are fixed and dont_touch from placement. Hold
 # repair then found no load that it could buffer on a link input's port net
 # and stopped the stage (RSZ-3009 on lnk_srsp_ready_6, run cts_top_5), so
-# both nets of each such buffer are dont_touch as well, and repair leaves the
-# link paths at the top alone, as the plan has it (the partition holds the
-# link budgets). The partition has no dont_touch port buffer, so this changes
+# the port net of each such buffer is dont_touch as well. The net between
+# the buffer and the partition's pin stays free: the link inputs' hold delay
+# goes there, since the top counts their earliest change from its port and
+# the partition's from its link flops (doc/plan.rst, "Link budgets between
+# the levels"). The partition has no dont_touch port buffer, so this changes
 # nothing there.
 set held_port_nets 0
 if {[info exists port_buffer_cell]} {
@@ -253,14 +259,14 @@ if {[info exists port_buffer_cell]} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0 && ![$net isSpecial] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         incr held_port_nets
       }
     }
   }
 }
-utl::info FLW 154 "$held_port_nets nets of dont_touch port buffers held as dont_touch"
+utl::info FLW 154 "$held_port_nets port nets of dont_touch port buffers held as dont_touch"
 
 # Repair
 # Hold is repaired 10 ps past zero, because flat timing across the top reads

@@ -5,13 +5,19 @@
 # the south edge, mirrored about the x axis so that their link pins face the
 # die edge. The spine between the rows holds the banks, the crossbar and, at
 # its west end, the fabric stage. The first global route overflowed over a
-# 100 um spine and 10 um channels, so the spine is 120 um and the channels
-# and west margin 12 um, the most the channels may take.
+# 100 um spine and 10 um channels, so the spine was made 120 um and the
+# channels and west margin 12 um, the most the channels may take. With the
+# west pins along the whole edge, the buffers of the fabric ports in front
+# of partitions 0 and 4 then sat in the west margin and the global route
+# overflowed there by 4,636 (run route_top_3). The west pins now stay beside
+# the spine, which is 150 um to hold them; a placement trial so had no
+# overflow in its global route (trial top_spine150).
 set channel 12.0
 set west_margin 12.0
 set east_margin 10.0
 set edge_margin 10.0
-set spine_height 120.0
+set spine_height 150.0
+set west_pins_beside_spine 1
 set core_margin 1.08
 
 # Banks
@@ -58,7 +64,10 @@ set scan_chains {
 # Port buffers
 # The link ports' buffers are fixed in the die-edge strips next to their
 # ports, and the rest of the strips is kept from global placement.
-set port_buffer_cell BUFx4_ASAP7_75t_R
+# They are LVT, because a link output reaches the die edge through the
+# partition's clock tree, its output register and buffer, and this buffer,
+# within 470 ps of lnk_clk_n's edge at the port at SS.
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set edge_port_pattern lnk_*
 
 # Placement
@@ -90,10 +99,11 @@ set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_trunk_step 150.0
 
-# The partition's own core_clk insertion after routing, 327 to 373 ps at SS
-# (run route_port_2). Its mean is the target for the top's registers, less
-# the trunk's delay to the partition pins.
-set partition_clock_insertion 350.0
+# The partition's own core_clk insertion, 245 to 323 ps at SS on its LVT
+# tree with estimated wires (run route_port_5), about 300 ps once routed.
+# Its mean is the target for the top's registers, less the trunk's delay to
+# the partition pins.
+set partition_clock_insertion 300.0
 
 # Timing repair after the clock tree and on global routes
 set repair_after_tree 1
