@@ -151,14 +151,20 @@ Work after the first review changed the architecture, and the plan was reviewed 
    * - L7
      - Partition 0 sends ``lnk_out_data`` 500 ps before the next edge, counted from the mean arrival of its link flops, 235 to 293 ps after its ``lnk_clk`` pin. The top sees only that pin, counts the same 500 ps from it, and reads the output 240.6 ps late after its clock tree. On the link inputs the top's view puts hold buffers that the partition's own budget does not ask for.
      - serious
-     - The partition takes the tighter of the two counts for each bound (``doc/plan.rst``, "Link budgets between the levels"), puts a buffer at every port, and repairs the link inputs' hold inside itself; the top's link port buffers stand fixed at the die edge and the top leaves the link paths alone. After the change the top's clock tree (run cts_top_6) reads ``lnk_out_data_0[10]`` 67.6 ps late at SS, where run cts_top_4 read it 240.6 ps late; that is the partition's own miss of its 510 ps output bound, seen through its early view. The rest is inside the partition: with the latest input counted from the link flops and the earliest from the pin, a link input has little more than 100 ps between its shortest and longest branch at SS, and the snoop and ready inputs miss setup by up to 164 ps and hold by up to 77 ps (run route_port_3).
-     - ``runs/link_window.rst`` (runs route_port_3, route_port_4, cts_top_6)
-     - Settled between the levels; the partition's link window is open, listed.
+     - The partition counts both input bounds from its link flops, as the specification does, and the latest output from its pin with 90 ps left for the top's clock wire and port buffer; the top, which counts the earliest input from its port, puts the hold delay between its fixed port buffers and the partition's pins (``doc/plan.rst``, "Link budgets between the levels"). Both levels' clock trees are LVT. An earlier step, which took the tighter of the two counts for each bound, left a link input little more than 100 ps of window at SS and missed setup by 164.4 ps (run route_port_3). With the change the partition's link side meets setup and hold at every corner (run route_port_5), and the top's clock tree stage meets setup on the link inputs with the hold delay in place (run cts_top_7).
+     - ``runs/link_window.rst`` (runs route_port_3, route_port_4, cts_top_6), ``runs/link_budget_levels.rst`` (runs route_port_5, cts_top_7)
+     - Settled between the levels. The top's routed timing and flat timing across the levels are the remaining checks.
    * - L8
      - The plan put partition 3's pin 330 ps from the clock port and the partition's own tree at 250 ps. The trunk of our own reaches that pin after about 420 ps at SS, and the routed partition's tree takes 327 to 373 ps, so its flops see the clock after about 780 to 830 ps against 600 ps.
      - serious
      - None within the floorplan. From a port on the west edge the trunk alone is about 0.5 ps a micron over 566 um at SS. The miss is listed with its figures.
      - ``runs/top_clock_trunk.rst``, ``runs/port_route.rst``
+     - Open, listed.
+   * - L9
+     - Port 0's device sends snoop A, which takes slot 0 and is answered, and then snoop B while slots 0 to 15 are all free. The specification hands out free slots in turn, so B takes slot 1; the RTL hands out the lowest free slot, so B takes slot 0 again, and a slot number returns to one set sooner than the specification allows.
+     - moderate
+     - None yet. The fix is a rotating pointer in ``uwt_snoop_slots`` and needs a partition run. The bench does not check the slot number that a snoop carries to the fabric.
+     - found by tracing the snoop slots in a probe while writing the tests for the surviving mutants
      - Open, listed.
 
 The fixes changed the architecture in five places.

@@ -306,3 +306,36 @@ DRC and routing do not exist yet at this stage.
      - n/a
      - 10,436
      - link_window.rst
+   * - route_port_5
+     - ac8aa78
+     - uwt_port
+     - floorplan to GDS, views, reports and sign-off
+     - -9.3 extracted (SS)
+     - -49.1 extracted (SS)
+     - SS +25.0, TT +12.2, FF -4.9 ps extracted; buffers 6.28% of area
+     - 0
+     - 13 after five passes (6 in sign-off's check)
+     - 5,307
+     - link_budget_levels.rst
+   * - place_top_6
+     - ac8aa78
+     - uwt_top
+     - synthesis to placement, global route trial
+     - +28.7 estimated, -40.9 GRT
+     - 0 estimated, -1,165.6 GRT
+     - not run
+     - 0 in the trial
+     - n/a
+     - 11,101
+     - link_budget_levels.rst
+   * - cts_top_7
+     - ac8aa78
+     - uwt_top
+     - clock tree and repair
+     - -52.2 (SS)
+     - -1,934.2 (SS)
+     - SS +8.9, FF +6.6 ps; buffers 5.07% of area
+     - n/a
+     - n/a
+     - 12,156
+     - link_budget_levels.rst
