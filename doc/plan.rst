@@ -262,7 +262,7 @@ In a pair the left macro is MY and the right one R0, so both pin edges face the 
 Pair k holds banks 2k and 2k + 1, and the pairs are spread evenly (66.08 µm apart) along the spine east of the fabric stage.
 
 The top's own pins sit on the die edges next to their users.
-``fab_*``, ``core_clk``, ``core_rst_n`` and ``scan_*`` take the 257 µm west edge, where about 2,460 pins use about one M4 or M6 track in four (of 9,375).
+``fab_*``, ``core_clk``, ``core_rst_n`` and ``scan_*`` take the west edge beside the 150 µm spine, where about 2,460 pins use 45% of the 5,470 M4 and M6 tracks.
 ``lnk_*_n``, ``lnk_clk_n`` and ``lnk_rst_n_n`` sit on the north or south edge directly above or below partition n, 10 µm from its outer pins.
 
 Fabric buses and the spine width
@@ -282,6 +282,8 @@ The 1,940 wires take two thirds of them, which leaves the rest for straps, pin a
 The macros take 4,490 µm² and the top's cells 11,107 µm² at their first synthesis, more with the rebid arbiters, so they fill under a third of a 598.6 x 100 µm spine and its width is still set by wires.
 The first global route's congestion map sets the final width.
 At 100 µm with 10 µm channels the top's first global route left 681 overflows over the spine's west end and the channels beside partitions 0 and 1, so the spine is now 120 µm and the channels and the west margin 12 µm, the most a channel may take, and the top routes globally without overflow (``runs/top_floorplan.rst``).
+With the west pins along the whole west edge, the buffers of the fabric ports in front of partitions 0 and 4 sat in the 12 µm west margin, and the top's global route after its clock tree overflowed there by 4,636 (run route_top_3).
+The west pins now stay beside the spine, which is 150 µm to hold them, and the top's global route has no overflow (run route_top_4, ``runs/link_budget_levels.rst``).
 
 A bus that turns into a 10 µm channel runs north or south on M5 and M7 (208 and 156 tracks).
 The buses of ports 1 and 5 climb to their band on M7, which is free over the partitions, so they do not crowd the west channel.
@@ -534,7 +536,7 @@ Figure                   Planned              Result                            
 cells of a partition     23,000               24,721 synthesized, 25,002 placed                runs/synth_first.rst, runs/place_first.rst
 partition outline        120 x 60 µm          137.16 x 68.58 µm (core 135.0 x 66.4 µm, 51.0%)  synthesized area at 52%
 cells of the top itself  18,000               about 52,000                                     runs/synth_first.rst
-spine width              100 µm               120 µm, with 12 µm channels                      runs/top_floorplan.rst
+spine width              100 µm               150 µm, with 12 µm channels                      runs/link_budget_levels.rst
 boundary split           350 ps and 650 ps    not yet set                                      first top route
 =======================  ===================  ===============================================  =============================
 

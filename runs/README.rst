@@ -339,3 +339,14 @@ DRC and routing do not exist yet at this stage.
      - n/a
      - 12,156
      - link_budget_levels.rst
+   * - route_top_4
+     - ac8aa78
+     - uwt_top
+     - global route and its repair; stopped in the incremental route after the repair (GRT-0228)
+     - -171.5 GRT before repair, -75.5 in the repair's log (SS)
+     - -60,185.7 GRT before repair (SS)
+     - SS -17.0, FF -48.7 ps GRT before repair; +5.0 ps after 1,603 more buffers
+     - 0
+     - n/a
+     - n/a
+     - link_budget_levels.rst

@@ -149,3 +149,35 @@ flag of a reused slot                       first claims           cycles after 
 ==========================================  =====================  ==================================================
 
 The bound of 40 cycles in the last two tests is the testbench's own, not a figure of the specification.
+
+Top global route, run route_top_4
+---------------------------------
+
+The global route has no overflow on any layer (GRT-0096: M2 31.1%, M4 32.0%, M7 1.4% used), and ``6_1_grt.rpt`` gives the timing on those routes before repair:
+
+.. code-block:: text
+
+   After global route
+   scene     setup WNS    setup TNS     hold WNS     hold TNS
+   SS           -171.5     -60185.7        -17.0        -65.5
+   FF            123.4          0.0        -48.7      -8725.0
+
+The repair on the global routes then ran for about an hour, from the stage's log:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2115 endpoints with setup violations.
+   final |  66 | 1476 |  88 |  64 | 140 | +0.0% |  -75.519 | ... |  710 | scan_out[35]
+   [INFO RSZ-0046] Found 905 endpoints with hold violations.
+   final |   0 | 1603 |   0 | +0.1% |   5.026 |   0.000 | g_spine[4].u_buffer.entries[65]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 1603 hold buffers.
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (149, 253) usage=65535 limit=3300
+
+Setup came to -75.5 ps at the worst endpoint, ``scan_out[35]``, and hold was met with 1,603 more buffers, but the incremental global route that follows the repair stopped with GRT-0228.
+A usage of 65,535 on an edge whose limit is 3,300 is a counter that has wrapped below zero, the fault that OpenROAD's incremental router has shown before in its issue tracker, not congestion.
+So the top is not routed in detail, and the stage wrote no database.
+The next attempt is to end the repair with a full global route of the repaired netlist instead of the incremental one, or to take the clock trunks' non-default rule off before the repair, as for GRT-0183 and GRT-0273 before; neither has run.
+
+The scan shift simulation of the top's clock tree netlist (written from run cts_top_7's database) with the routed partition's netlist shifts all 36 chains bit for bit (3,463 cycles) and passes.
+
+Not run in this record: the top's detailed route, fill, GDS, views and sign-off; flat timing and the clock targets across the levels on routed data.

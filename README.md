@@ -9,7 +9,7 @@ Each port is a hardened partition (`uwt_port`, eight copies), and the top (`uwt_
 
 **Status: not signed off.** This is the first full pass, still open.
 The partition is taken to GDS and its hand-off views, and its fourth `signoff` run ends SIGNOFF FAIL with 18 checks passing; it failed only on pending rows that no longer fail (now removed) and on two small timing misses on the fabric side (setup -9.3 ps at SS, hold -4.9 ps at FF), which are now listed.
-The top is placed with its west pins beside a 150 um spine, clocked, and globally routed without overflow; it is not yet routed in detail, streamed or signed off.
+The top is placed with its west pins beside a 150 um spine, clocked, and globally routed without overflow, but the incremental global route after the repair stopped with a router error (GRT-0228), so it is not routed in detail, streamed or signed off.
 The RTL was frozen at commit 6a7cacd; commit 8d1f2d3 changed the top's fabric stage after the freeze, for the reason given in `doc/plan.rst` ("RTL freeze").
 Figures name their run in `runs/README.rst`: the partition's layout (run route_port_5) and its sign-off with the bench and mutants, and the top's placement, clock tree and global route (runs place_top_6, cts_top_7, route_top_4), are all on commit ac8aa78 (`runs/link_budget_levels.rst`).
 
@@ -24,7 +24,7 @@ Figures name their run in `runs/README.rst`: the partition's layout (run route_p
 | top cells of its own | about 18,000 | 83,364 placed, 12,156 um2 after the clock tree and its repair, **over** | `runs/link_budget_levels.rst` |
 | setup at SS, `uwt_port` | 0 | -9.3 ps (14 endpoints, TNS -49 ps, plane header inputs), **missed** | sign-off on run route_port_5 |
 | hold at SS, TT, FF, `uwt_port` | 0 | func +25.0 / +12.2 / -4.9 ps (2 plane inputs at FF, **missed**), shift +25.8 / +14.0 / +5.7 ps | sign-off on run route_port_5 |
-| setup at SS, `uwt_top` | 0 | -52.2 ps after the clock tree and its repair, -171.5 ps on the global route before its repair, **missed**; not routed in detail | `runs/link_budget_levels.rst` |
+| setup at SS, `uwt_top` | 0 | -52.2 ps after the clock tree and its repair, -171.5 ps on the global route before its repair and -75.5 ps in its log, **missed**; not routed in detail | `runs/link_budget_levels.rst` |
 | hold buffers | 8% (partition), 10% (top) | partition 6.28%; top 5.07% after the clock tree | `scripts/check_targets.tcl`, `runs/link_budget_levels.rst` |
 | SLVT share | at most 35% | partition 0% (LVT 10.4%) | `scripts/check_targets.tcl` |
 | `core_clk` skew and insertion | 100 ps, 600 ps across levels | top registers 695 to 751 ps, partition pins 399 to 428 ps plus the partition's own 215 to 296 ps (SS, the top on estimated wires), **missed**; not measured across the levels on routed data | `runs/link_budget_levels.rst` |
@@ -41,7 +41,7 @@ Open (sign-off's misses and the project's own stand in `signoff/pending`):
 - The workload reaches 977 writes per 1000 cycles on its slowest port against 980. Three attempts missed it (credits and spine buffer, rebid priority, a second bid per port), and closing it needs two answers per port per cycle or more banks. While that run fails, sign-off computes no coverage, power or IR drop.
 - Cell counts are over the requirements' figures at both levels, and the locked planned sizes (46,000 and 36,000) are twice the requirements' figures, so sign-off's size check is looser than the specification; our own pending rows hold the requirements' figures.
 - The partition misses setup by 9.3 ps at SS on plane header inputs and hold by 4.9 ps at FF on two plane inputs, both from the core side's boundary budget, and its utilization is 59.2% against the 52% outline and the own check's 5-point band. No ECO ran: the ECO stage reroutes every net in its first pass, so the fill stage still takes the route (`runs/port_eco.rst`).
-- The top's global route (run route_top_4) has no overflow; its setup repair on the global routes was still running when the session's runs were stopped, so the top is not routed in detail, streamed or signed off, and flat timing, the clock targets across the levels and the top's scan shift simulation have not run on routed data (on the clocked top's netlist of run cts_top_4 the scan shift simulation passed on all 36 chains).
+- The top's global route (run route_top_4) has no overflow and reads -171.5 ps of setup at SS; the repair on it reached -75.5 ps and met hold, but the incremental global route after it stopped with GRT-0228, an edge usage counter that wrapped below zero, so the top is not routed in detail, streamed or signed off, and flat timing, the clock targets across the levels and the top's scan shift simulation have not run on routed data (on the clocked top's netlist of run cts_top_7, with the routed partition's, the scan shift simulation passes on all 36 chains).
 - The top's clock: the trunk and the delay-buffer balance put the top's registers at 695 to 751 ps and the partition pins at 399 to 428 ps, to which the partition adds 215 to 296 ps (run cts_top_7, SS, estimated wires). The 600 ps target cannot be met from the west port at SS, since the trunk alone takes about 400 ps to the farthest partition pin (`runs/top_clock_trunk.rst`).
 - The partition's timing views are written without a driving cell on `lnk_clk`, as sign-off asks, and its link flops then see their clock about 45 ps earlier than with the SDC's driver; only flat timing, not yet run on routed data, checks the top against that.
 - The snoop slots hand out the lowest free slot where the specification hands them out in turn (review row L9), and claims sent again are chosen lowest slot first; no bench run checks either, and the first needs an RTL change and a partition run.
