@@ -82,11 +82,18 @@ proc legalize_changed {} {
 # A port that meets logic directly gets a buffer beside its pin, so the
 # level's boundary sees one buffer's or inverter's load and drive. Clock
 # ports and ports held by case analysis keep their nets.
+# Since the placement stage buffers the ports (and the stitch the scan
+# ports), sign-off's port buffer check finds none unbuffered on the routed
+# partition (run route_port_5), so this step runs only where a level asks
+# for it with eco_port_buffers.
 set port_buffer BUFx4_ASAP7_75t_$primary_suffix
 set dbu [$block getDbUnitsPerMicron]
 set case_ports [get_ports scan_mode]
 set port_buffers 0
-foreach bterm [$block getBTerms] {
+if {![info exists eco_port_buffers]} {
+  set eco_port_buffers 0
+}
+foreach bterm [expr {$eco_port_buffers ? [$block getBTerms] : {}}] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
     continue
@@ -139,10 +146,19 @@ utl::info FLW 182 "$port_buffers port buffers inserted"
 legalize_changed
 
 # Wire estimates
-# The repair works on placement estimates of every net. Estimates from
-# global routes of the routed database failed on nets whose routes reached
-# only some of their pins (RSZ-0074).
+# The repair works on the extracted parasitics, so that it sees the misses
+# that the reports show, and on placement estimates for the nets that it
+# changes. Estimates from global routes of the routed database failed on
+# nets whose routes reached only some of their pins (RSZ-0074). The global
+# route only starts the router: without it, the first pin swap crashed in
+# the router's net callback.
+global_route -allow_congestion
 estimate_parasitics -placement
+foreach scene $scenes {
+  read_spef -corner $scene $out/6_2_route.spef
+}
+read_constraints constraints/$level.func.sdc
+report_slack $report "Before the repair, extracted wires read again"
 
 # Repair
 # Hold buffers go in with 5 ps to spare and no setup path may get worse.
@@ -153,14 +169,54 @@ repair_timing -hold -hold_margin 5 -setup_margin 0
 legalize_changed
 
 set touched [dict create]
-set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
-  incr changed
+  lappend changed_insts $inst
+}
+set changed [llength $changed_insts]
+
+# Neighbours of changed cells
+# Their nets are routed again too. With only the changed cells' nets
+# destroyed, the router stopped in its third pass with DRT-1231 (no access
+# point) on two scan inputs of untouched nets (second ECO of the partition).
+set reach [expr {$dbu / 2}]
+set bin_size [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]" $inst
+}
+set neighbours {}
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins "$bx $by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1
+            && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+          lappend neighbours $other
+        }
+      }
+    }
+  }
+}
+foreach inst [concat $changed_insts $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -68,8 +68,24 @@ file delete $report
 report_slack $report "After global route"
 
 # Repair on global route wires
-# Cells added or resized here are rerouted incrementally.
-global_route -start_incremental
+# Cells added or resized here are rerouted incrementally, unless the level
+# sets route_again_after_repair: then the repair works on the first global
+# route's wires, and the whole design is routed globally again once the
+# repaired cells are legal. At the top, the incremental route after the
+# repair stopped with GRT-0228, an edge usage counter that had wrapped to
+# 65,535 (run route_top_4), after an hour of repair that was then lost, so
+# the repaired placement is also written out before that route. The top
+# takes this path. The setting stands here rather than in the top's settings
+# file because every stage of the top reads that file, so a change there
+# would place the top again; it moves there with the next change that
+# places the top anyway.
+if {![info exists route_again_after_repair]} {
+  set route_again_after_repair [expr {$level eq "uwt_top"}]
+}
+set route_again $route_again_after_repair
+if {!$route_again} {
+  global_route -start_incremental
+}
 repair_design
 if {$repair_after_tree} {
   # Scan flops may be resized here. A link output leaves its register
@@ -81,9 +97,14 @@ if {$repair_after_tree} {
   repair_timing -hold -hold_margin 5 -setup_margin 0
 }
 detailed_placement
-# The repair's hold buffers can leave a little overflow in the incremental
-# route, which detailed routing then resolves. Its count goes in the report.
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/6_congestion_repair.rpt
+if {$route_again} {
+  write_db $out/6_1_repair.odb
+  global_route -verbose -congestion_report_file $out/reports/6_congestion_repair.rpt {*}$route_options
+} else {
+  # The repair's hold buffers can leave a little overflow in the incremental
+  # route, which detailed routing then resolves. Its count goes in the report.
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/6_congestion_repair.rpt
+}
 estimate_parasitics -global_routing
 set failed [catch {check_placement -verbose -report_file_name $out/reports/6_check_placement.rpt} message]
 if {$failed || ([string is integer -strict $message] && $message > 0)} {
