@@ -187,7 +187,7 @@ Left out
 * Parity errors are not modelled, in either model.
 * The plane merge is replaced by writes that appear in order at the answer queue, and ``fab_rsp`` takes every message at once.
 * The 16-cycle delay of repeats and the limit of one repeat slot in four are modelled only as "may ask again later".
-* Snoop slots are a scalarset, so a snoop takes any free slot. Handing out slots in turn, as the RTL does, is one of those orders.
+* Snoop slots are a scalarset, so a snoop takes any free slot. Handing out slots in turn, as the specification asks, is one of those orders, and so is the lowest free slot that the RTL now hands out (review row L9).
 * The message model has one set, so requests to different banks are represented only by the free order of grants.
 * With one answer queue entry, the in-order release of several answered writes is not exercised.
 * Link resets occur on one port only, and that port is the only one that snoops. Both ports snoop only in the run without link resets, which uses one credit per port.

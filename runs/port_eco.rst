@@ -43,3 +43,43 @@ What the run showed:
 - The detailed router has no incremental mode here, so an ECO costs a full routing pass or more. Cleaner routing must come from the route stage itself.
 
 The fill stage therefore still takes the route, the ECO runs on demand, and the partition's figures stay those of run route_port_2.
+
+Second ECO of the partition
+---------------------------
+
+Run: ``flow/eco.tcl`` as of this commit, on the routed database of run route_port_5 (flow of ac8aa78), OpenROAD at 8 threads, stopped by the detailed router in its third pass.
+The script now adds no port buffers, since sign-off's port buffer check finds none unbuffered on that route, and it repairs on the extracted parasitics, with placement estimates only for the nets that it changes.
+
+A first start crashed in the setup repair's first pin swap, in the global router's net callback (``grt::GlobalRouter::addDirtyNet`` from ``odb::dbITerm::disconnect``, signal 11), because no global route had run in the session.
+A global route of the routed database now starts the router before the repair.
+
+The second start repaired the misses on the extracted wires with Vt swaps alone and then stopped in detailed routing:
+
+.. code-block:: text
+
+   Before the repair, extracted wires read again
+   SS             -9.5        -51.4         24.6          0.0
+   FF            150.2          0.0         -4.9         -8.5
+   final |  0 |  79 |  0 |  0 |  4 |  +0.0% |  5.243 | ... | plane1_header\[59\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 79 instances: 0 up, 0 up match, 0 down, 79 VT
+   final |  0 |  0 |  0 |  +0.0% |  3.594 |  0.000 | fab_pl1_ready$_SDFF_PN0_/D
+   [INFO FLW-0180] ECO changed 108 cells, 229 nets to route again
+   [INFO DRT-0199]   Number of violations = 1213.
+   [INFO DRT-0199]   Number of violations = 830.
+   [ERROR DRT-1231] Pin answer_queue.entry_data\[929\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin write_fifo.g_word\[3\].stored\[12\]$_DFF_P_/SI does not have access point
+
+==========================  ===============  ===============
+Figure                      route_port_5     ECO (estimate)
+==========================  ===============  ===============
+Setup WNS at SS             -9.3 ps          +5.2 ps
+Hold WNS at FF              -4.9 ps          +3.6 ps
+Cells changed               n/a              108 (79 Vt swaps)
+Routing violations          13               830 after 2 passes, stopped
+==========================  ===============  ===============
+
+The ECO figures are the repair's own, on extracted wires for unchanged nets; no database was written, so nothing was extracted after it.
+The detailed router again worked over the whole partition in its first pass (29 minutes, against the route's own first pass), and its third pass stopped on two scan inputs whose nets the ECO had not touched.
+The likely cause is a changed cell beside each of them, but the run wrote no database, so that was not checked.
+The script now also destroys the wires of the nets on every cell within 0.5 um of a changed cell, so that the router reaches those pins afresh (for the two scan inputs above, 32 cells and 71 nets). That version has not run. It needs about 1.5 hours of the machine, which went to the top's route instead.
+The fill stage still takes the route, and the partition's figures stay those of run route_port_5.
