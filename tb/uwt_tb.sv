@@ -1093,8 +1093,41 @@ module uwt_tb;
     model.check_fairness = 1;
     start();
     wait_cycles(1500);
+    bank_sweep();
     drain(2500);
     audit();
+  endtask
+
+  // Every bank in turn under writes alone
+  // All eight ports stream writes to one bank, which must then grant one request in every cycle, so the
+  // eight ports together put out nearly 1000 writes per 1000 cycles.
+  function automatic int writes_out();
+    int total = 0;
+    for (int n = 0; n < PORTS; n++) total += model.ports[n].out_count;
+    return total;
+  endfunction
+
+  task automatic bank_sweep();
+    int out_start;
+    int cycle_start;
+    int rate;
+    int slowest = 1000;
+    for (int n = 0; n < PORTS; n++) begin
+      knobs.snoop_gap_max[n] = 0;
+      knobs.out_ready_percent[n] = 100;
+    end
+    wait_cycles(300);
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int n = 0; n < PORTS; n++) knobs.fixed_bank[n] = bank;
+      wait_cycles(100);
+      out_start = writes_out();
+      cycle_start = cycle;
+      wait_cycles(200);
+      rate = (writes_out() - out_start) * 1000 / (cycle - cycle_start);
+      if (rate < slowest) slowest = rate;
+      if (rate < 980) model.error(-1, now_ps(), $sformatf("bank %0d served %0d writes per 1000 cycles with every port streaming to it", bank, rate));
+    end
+    $display("NOTE slowest bank under writes from every port: %0d per mille", slowest);
   endtask
 
   // Core reset in mid-traffic, with an access on every channel as it ends
