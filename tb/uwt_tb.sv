@@ -1738,6 +1738,41 @@ module uwt_tb;
     $display("NOTE port %0d: snoops on free lines reached the fabric at most %0d cycles after lnk_snp, with seven claims sent again", n, slowest);
   endtask
 
+  // Claims sent again against the repeat cap
+  // Twelve snoops meet sets that another port claims, so their claims are sent again until the host
+  // answers, more often than one request slot in four. The cap leaves the port's write stream 750 per
+  // mille. With two ports in this phase at once the RTL reaches about 720 and a port without the cap
+  // about 545, so the bound is 700.
+  task automatic repeat_cap_phase(int n, int claimer);
+    bit [45:0] lines [12];
+    snoop_rec found;
+    int out_start;
+    int cycle_start;
+    int rate;
+    foreach (lines[i]) begin
+      lines[i] = unclaimed_line();
+      knobs.host_delay_for_line[lines[i]].push_back(1400);
+      knobs.snoop_requests[claimer].push_back(lines[i]);
+    end
+    foreach (lines[i]) wait_fabric_snoop(lines[i], claimer, found);
+    foreach (lines[i]) knobs.snoop_requests[n].push_back(lines[i]);
+    wait_cycles(100);
+
+    // Write stream
+    knobs.line_mode[n] = 0;
+    knobs.skew_min[n] = 0;
+    knobs.skew_max[n] = 0;
+    knobs.traffic_percent[n] = 100;
+    wait_cycles(100);
+    out_start = model.ports[n].out_count;
+    cycle_start = cycle;
+    wait_cycles(600);
+    rate = (model.ports[n].out_count - out_start) * 1000 / (cycle - cycle_start);
+    knobs.traffic_percent[n] = 0;
+    $display("NOTE port %0d wrote %0d per mille with twelve claims sent again", n, rate);
+    if (rate < 700) model.error(n, now_ps(), $sformatf("write rate %0d per mille while twelve claims are sent again, so they take more than one request slot in four", rate));
+  endtask
+
   task automatic test_repeats();
     for (int n = 0; n < PORTS; n++) begin
       knobs.cpl_delay_min[n] = 10;
@@ -1770,6 +1805,10 @@ module uwt_tb;
         reuse_phase(0, 5, 4);
         first_claim_phase(0, 5);
       end
+    join
+    fork
+      repeat_cap_phase(5, 2);
+      repeat_cap_phase(3, 4);
     join
     drain(2500);
     audit();
