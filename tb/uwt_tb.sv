@@ -1773,6 +1773,37 @@ module uwt_tb;
     if (rate < 700) model.error(n, now_ps(), $sformatf("write rate %0d per mille while twelve claims are sent again, so they take more than one request slot in four", rate));
   endtask
 
+  // Sixteen snoops held by a slow host all reach the fabric
+  task automatic all_slots_phase(int n);
+    bit [45:0] lines [$];
+    snoop_rec found;
+    bit missing;
+    bit busy;
+    int limit = cycle + 2000;
+
+    // Earlier claims of the port answered
+    do begin
+      @(posedge core_clk);
+      busy = model.ports[n].pending_snoops.size() != 0;
+      foreach (model.ports[n].slot_snoop[s]) if (model.ports[n].slot_snoop[s] != null) busy = 1;
+    end while (busy && cycle < limit);
+    if (busy) model.error(n, now_ps(), "snoops of earlier phases still outstanding after 2000 cycles");
+
+    for (int i = 0; i < 16; i++) begin
+      lines.push_back(unclaimed_line());
+      knobs.host_delay_for_line[lines[i]].push_back(500);
+      knobs.snoop_requests[n].push_back(lines[i]);
+    end
+    limit = cycle + 300;
+    while (!all_on_fabric(lines, n) && cycle < limit) @(posedge core_clk);
+    foreach (lines[i]) begin
+      found = snoop_on_line(lines[i], n);
+      missing = found == null;
+      if (!missing) missing = found.fabric_ps < 0;
+      if (missing) model.error(n, now_ps(), $sformatf("snoop on line %h, %0d of 16, not on the fabric 300 cycles after the first was sent, with every slot free before", lines[i], i + 1));
+    end
+  endtask
+
   task automatic test_repeats();
     for (int n = 0; n < PORTS; n++) begin
       knobs.cpl_delay_min[n] = 10;
@@ -1809,6 +1840,7 @@ module uwt_tb;
     fork
       repeat_cap_phase(5, 2);
       repeat_cap_phase(3, 4);
+      all_slots_phase(1);
     join
     drain(2500);
     audit();
