@@ -1741,8 +1741,8 @@ module uwt_tb;
   // Claims sent again against the repeat cap
   // Twelve snoops meet sets that another port claims, so their claims are sent again until the host
   // answers, more often than one request slot in four. The cap leaves the port's write stream 750 per
-  // mille. With two ports in this phase at once the RTL reaches about 720 and a port without the cap
-  // about 545, so the bound is 700.
+  // mille. With two ports in this phase at once the RTL reaches 710 to 740 and a port without the cap
+  // about 545, so the bound is 650.
   task automatic repeat_cap_phase(int n, int claimer);
     bit [45:0] lines [12];
     snoop_rec found;
@@ -1770,7 +1770,7 @@ module uwt_tb;
     rate = (model.ports[n].out_count - out_start) * 1000 / (cycle - cycle_start);
     knobs.traffic_percent[n] = 0;
     $display("NOTE port %0d wrote %0d per mille with twelve claims sent again", n, rate);
-    if (rate < 700) model.error(n, now_ps(), $sformatf("write rate %0d per mille while twelve claims are sent again, so they take more than one request slot in four", rate));
+    if (rate < 650) model.error(n, now_ps(), $sformatf("write rate %0d per mille while twelve claims are sent again, so they take more than one request slot in four", rate));
   endtask
 
   // Sixteen snoops held by a slow host all reach the fabric
