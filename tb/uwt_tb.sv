@@ -1093,8 +1093,41 @@ module uwt_tb;
     model.check_fairness = 1;
     start();
     wait_cycles(1500);
+    bank_sweep();
     drain(2500);
     audit();
+  endtask
+
+  // Every bank in turn under writes alone
+  // All eight ports stream writes to one bank, which must then grant one request in every cycle, so the
+  // eight ports together put out nearly 1000 writes per 1000 cycles.
+  function automatic int writes_out();
+    int total = 0;
+    for (int n = 0; n < PORTS; n++) total += model.ports[n].out_count;
+    return total;
+  endfunction
+
+  task automatic bank_sweep();
+    int out_start;
+    int cycle_start;
+    int rate;
+    int slowest = 1000;
+    for (int n = 0; n < PORTS; n++) begin
+      knobs.snoop_gap_max[n] = 0;
+      knobs.out_ready_percent[n] = 100;
+    end
+    wait_cycles(300);
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int n = 0; n < PORTS; n++) knobs.fixed_bank[n] = bank;
+      wait_cycles(100);
+      out_start = writes_out();
+      cycle_start = cycle;
+      wait_cycles(200);
+      rate = (writes_out() - out_start) * 1000 / (cycle - cycle_start);
+      if (rate < slowest) slowest = rate;
+      if (rate < 980) model.error(-1, now_ps(), $sformatf("bank %0d served %0d writes per 1000 cycles with every port streaming to it", bank, rate));
+    end
+    $display("NOTE slowest bank under writes from every port: %0d per mille", slowest);
   endtask
 
   // Core reset in mid-traffic, with an access on every channel as it ends
@@ -1705,6 +1738,72 @@ module uwt_tb;
     $display("NOTE port %0d: snoops on free lines reached the fabric at most %0d cycles after lnk_snp, with seven claims sent again", n, slowest);
   endtask
 
+  // Claims sent again against the repeat cap
+  // Twelve snoops meet sets that another port claims, so their claims are sent again until the host
+  // answers, more often than one request slot in four. The cap leaves the port's write stream 750 per
+  // mille. With two ports in this phase at once the RTL reaches 710 to 740 and a port without the cap
+  // about 545, so the bound is 650.
+  task automatic repeat_cap_phase(int n, int claimer);
+    bit [45:0] lines [12];
+    snoop_rec found;
+    int out_start;
+    int cycle_start;
+    int rate;
+    foreach (lines[i]) begin
+      lines[i] = unclaimed_line();
+      knobs.host_delay_for_line[lines[i]].push_back(1400);
+      knobs.snoop_requests[claimer].push_back(lines[i]);
+    end
+    foreach (lines[i]) wait_fabric_snoop(lines[i], claimer, found);
+    foreach (lines[i]) knobs.snoop_requests[n].push_back(lines[i]);
+    wait_cycles(100);
+
+    // Write stream
+    knobs.line_mode[n] = 0;
+    knobs.skew_min[n] = 0;
+    knobs.skew_max[n] = 0;
+    knobs.traffic_percent[n] = 100;
+    wait_cycles(100);
+    out_start = model.ports[n].out_count;
+    cycle_start = cycle;
+    wait_cycles(600);
+    rate = (model.ports[n].out_count - out_start) * 1000 / (cycle - cycle_start);
+    knobs.traffic_percent[n] = 0;
+    $display("NOTE port %0d wrote %0d per mille with twelve claims sent again", n, rate);
+    if (rate < 650) model.error(n, now_ps(), $sformatf("write rate %0d per mille while twelve claims are sent again, so they take more than one request slot in four", rate));
+  endtask
+
+  // Sixteen snoops held by a slow host all reach the fabric
+  task automatic all_slots_phase(int n);
+    bit [45:0] lines [$];
+    snoop_rec found;
+    bit missing;
+    bit busy;
+    int limit = cycle + 2000;
+
+    // Earlier claims of the port answered
+    do begin
+      @(posedge core_clk);
+      busy = model.ports[n].pending_snoops.size() != 0;
+      foreach (model.ports[n].slot_snoop[s]) if (model.ports[n].slot_snoop[s] != null) busy = 1;
+    end while (busy && cycle < limit);
+    if (busy) model.error(n, now_ps(), "snoops of earlier phases still outstanding after 2000 cycles");
+
+    for (int i = 0; i < 16; i++) begin
+      lines.push_back(unclaimed_line());
+      knobs.host_delay_for_line[lines[i]].push_back(500);
+      knobs.snoop_requests[n].push_back(lines[i]);
+    end
+    limit = cycle + 300;
+    while (!all_on_fabric(lines, n) && cycle < limit) @(posedge core_clk);
+    foreach (lines[i]) begin
+      found = snoop_on_line(lines[i], n);
+      missing = found == null;
+      if (!missing) missing = found.fabric_ps < 0;
+      if (missing) model.error(n, now_ps(), $sformatf("snoop on line %h, %0d of 16, not on the fabric 300 cycles after the first was sent, with every slot free before", lines[i], i + 1));
+    end
+  endtask
+
   task automatic test_repeats();
     for (int n = 0; n < PORTS; n++) begin
       knobs.cpl_delay_min[n] = 10;
@@ -1737,6 +1836,11 @@ module uwt_tb;
         reuse_phase(0, 5, 4);
         first_claim_phase(0, 5);
       end
+    join
+    fork
+      repeat_cap_phase(5, 2);
+      repeat_cap_phase(3, 4);
+      all_slots_phase(1);
     join
     drain(2500);
     audit();
