@@ -21,7 +21,34 @@ foreach vt $vt_list {
   }
 }
 filler_placement -prefix FILL_ $fill_masters
+
+# Supply pins
+# global_connect skips cells marked dont_touch (ODB-0383), which left the
+# top's 1,848 fixed link port buffers without VDD and VSS in the database,
+# and sign-off's grid check failed on them (run signoff_top_1). The mark is
+# lifted while the supplies are connected.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  utl::error FLW 171 "$unconnected supply pins on no net after global_connect"
+}
 set failed [catch {check_placement -verbose -report_file_name $out/reports/6_final_placement.rpt} message]
 if {$failed || ([string is integer -strict $message] && $message > 0)} {
   utl::error FLW 170 "check_placement: $message"
