@@ -152,8 +152,8 @@ Work after the first review changed the architecture, and the plan was reviewed 
      - Partition 0 sends ``lnk_out_data`` 500 ps before the next edge, counted from the mean arrival of its link flops, 235 to 293 ps after its ``lnk_clk`` pin. The top sees only that pin, counts the same 500 ps from it, and reads the output 240.6 ps late after its clock tree. On the link inputs the top's view puts hold buffers that the partition's own budget does not ask for.
      - serious
      - The partition counts both input bounds from its link flops, as the specification does, and the latest output from its pin with 90 ps left for the top's clock wire and port buffer; the top, which counts the earliest input from its port, puts the hold delay between its fixed port buffers and the partition's pins (``doc/plan.rst``, "Link budgets between the levels"). Both levels' clock trees are LVT. An earlier step, which took the tighter of the two counts for each bound, left a link input little more than 100 ps of window at SS and missed setup by 164.4 ps (run route_port_3). With the change the partition's link side meets setup and hold at every corner (run route_port_5), and the top's clock tree stage meets setup on the link inputs with the hold delay in place (run cts_top_7).
-     - ``runs/link_window.rst`` (runs route_port_3, route_port_4, cts_top_6), ``runs/link_budget_levels.rst`` (runs route_port_5, cts_top_7)
-     - Settled between the levels. The top's routed timing and flat timing across the levels are the remaining checks.
+     - ``runs/link_window.rst`` (runs route_port_3, route_port_4, cts_top_6), ``runs/link_budget_levels.rst`` (runs route_port_5, cts_top_7), ``runs/top_route.rst`` (runs route_top_5, final_top_1)
+     - Open again. The routed top meets the link inputs with the partition's views, but flat timing misses setup on them by up to 249.9 ps at SS: with the partitions' registers in view the top's SDC counts the inputs from the link flops' mean arrival, so the hold delay that the top put in for its own count (about 220 ps at SS) costs the partition its window.
    * - L8
      - The plan put partition 3's pin 330 ps from the clock port and the partition's own tree at 250 ps. The trunk of our own reaches that pin after about 420 ps at SS, and the routed partition's tree takes 327 to 373 ps, so its flops see the clock after about 780 to 830 ps against 600 ps.
      - serious

@@ -350,3 +350,47 @@ DRC and routing do not exist yet at this stage.
      - n/a
      - n/a
      - link_budget_levels.rst
+   * - eco_port_2
+     - 1fe91d7
+     - uwt_port
+     - ECO on the route of route_port_5; stopped in its third detailed routing pass (DRT-1231), no database
+     - -9.5 extracted before, +5.2 in the repair's estimate (SS)
+     - -51.4 before (SS)
+     - FF -4.9 ps before, +3.6 ps in the estimate
+     - n/a
+     - 830 after two passes
+     - n/a
+     - port_eco.rst
+   * - route_top_5
+     - 1fe91d7
+     - uwt_top
+     - global route, repair, second global route, detailed route (three passes)
+     - -95.8 GRT after repair, -71.2 extracted (SS)
+     - -2,232.0 extracted (SS)
+     - SS +0.1, FF -23.9 ps extracted
+     - 0
+     - 1,852 router violations
+     - 11,975
+     - top_route.rst
+   * - final_top_1
+     - 1fe91d7
+     - uwt_top
+     - fill, GDS, views, reports, own checks, flat timing
+     - -71.2 (SS); flat -249.9
+     - -2,399.7 (SS)
+     - TT -9.8, FF -23.9 ps; shift SS -291.2 ps
+     - n/a
+     - see signoff_top_1
+     - 11,975
+     - top_route.rst
+   * - signoff_top_1
+     - 1fe91d7
+     - uwt_top
+     - first full sign-off run of the top (signoff 1.6d, ``--record``)
+     - -71.2 (SS)
+     - 182 endpoints
+     - TT -9.8, FF -23.9 ps
+     - n/a
+     - 83 LVS shorts
+     - n/a
+     - top_route.rst
