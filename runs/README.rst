@@ -394,3 +394,14 @@ DRC and routing do not exist yet at this stage.
      - 83 LVS shorts
      - n/a
      - top_route.rst
+   * - final_top_2
+     - ededb62
+     - uwt_top
+     - fill stage again on route_top_5, supplies of dont_touch cells connected; sign-off's grid check
+     - as final_top_1
+     - as final_top_1
+     - as final_top_1
+     - n/a
+     - n/a
+     - 11,975
+     - top_route.rst

@@ -9,6 +9,8 @@ Run             Flow                         Stages
 route_top_5     commit 1fe91d7               top global route, repair, second global route and
                                              detailed route, on the clock tree of run cts_top_7
 final_top_1     commit 1fe91d7               fill, extraction, netlist, GDS, views and reports
+final_top_2     commit ededb62               the fill stage again on the same route, with the
+                                             supplies of dont_touch cells connected
 signoff_top_1   commit 1fe91d7, signoff 1.6d the full sign-off run of the top, with ``--record``
 ==============  ===========================  ======================================================
 
@@ -166,3 +168,11 @@ Survivor 10 loads the fabric response stage's output word only in cycles where t
 Survivor 3 sends port 6's free of slot 12 up to twice more, which shows only if the last repeat waits for a credit until the slot has been taken again; no run arranges that.
 Control survivor 98 needs a stale slot on port 1 taken again in its first free cycle, and the stale-slot phase runs on port 6 only.
 Control survivor 108 fails the new check in a mutant copied by hand into the RTL, but survives in sign-off's netlist, so the two mutants differ; that is not understood yet.
+
+Supplies of the link port buffers (final_top_2)
+-----------------------------------------------
+
+``global_connect`` skips cells marked dont_touch (ODB-0383), and the top's 1,848 fixed link port buffers carry that mark, so their VDD and VSS pins were on no net in the database.
+The fill stage now lifts the mark while it connects the supplies and stops if any supply pin is left on no net; that check fails on the database of final_top_1 with 3,696 pins.
+Run again on the same route, the stage left no pin unconnected, the GDS came out the same size (191,148,342 bytes), and ``signoff run --only grid`` with its own output folder passed 7 of 8 items, the eighth being our pending row for the grid, which is now removed.
+The views and reports above are those of final_top_1, whose timing is the same.
