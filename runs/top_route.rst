@@ -159,6 +159,7 @@ lvs             FAIL      83 shorts
 
 The gate-level runs fail from seeds 1 to 3 and pass from the all-zeros and all-ones starts.
 Ports 2, 3 and 7 raise a link-side ready or valid at the second link clock edge of the first link reset (t=1,270 to 1,820 ps), which the bench forbids.
+In these runs the partitions are simulated from their RTL inside the top's synthesized netlist, with Verilator's random initial values, while the partition's own gate-level runs (its netlists inside the top's RTL) pass the same check.
 The cause was not found in this session.
 
 A separate ``--only mutants`` run with the bench of commit 9138d15 passed: 27 of 30 in all (90%) and 18 of 20 in control logic (90%), where the bench of commit 1fe91d7 had caught 24 of 30 (80%, against at least 85%).
