@@ -128,7 +128,7 @@ Sign-off (signoff_top_1)
 
 The first full ``signoff run signoff/uwt_top.toml -j 8 --record`` started at 00:57 on the layout of final_top_1.
 Its DRC splits the top's GDS into 379 windows, and 80 of them had been checked after 43 minutes, so the run could not end within the session.
-The figures below are the checks that had ended when this record was written. The ones not listed (drc, routing, clocks, sdc, constrained, exceptions, levels and mutants in this run) had not ended, and none of them is taken as passed.
+The figures below are the checks that had ended when this record was written. The ones not listed (drc, clocks, sdc, constrained, exceptions and levels) had not ended after 98 minutes, with 205 of the 379 DRC windows checked, and none of them is taken as passed.
 
 ==============  ========  ==============================================================
 Check           Result    Figure
@@ -155,6 +155,10 @@ electrical      FAIL      slew up to 2.10 ns on ``scan_mode``, 179 pins over at 
 slack           FAIL      36 of 45; setup -71.2 ps (SS), hold -9.8 ps (TT) and -23.9 ps
                           (FF), shift output hold -290.2 ps (SS)
 lvs             FAIL      83 shorts
+routing         FAIL      3 of 26 items; the twelve listed count 1,042 violations, 633 of
+                          them end-of-line keep-out on M2, and two cut shorts
+mutants         FAIL      24 of 30 in all (80%, at least 85), with the bench of 1fe91d7,
+                          which the run had compiled before the bench of 9138d15 was merged
 ==============  ========  ==============================================================
 
 The gate-level runs fail from seeds 1 to 3 and pass from the all-zeros and all-ones starts.

@@ -43,7 +43,7 @@ Open (sign-off's misses and the project's own stand in `signoff/pending`):
 - The workload reaches 977 writes per 1000 cycles on its slowest port against 980. Three attempts missed it (credits and spine buffer, rebid priority, a second bid per port), and closing it needs two answers per port per cycle or more banks. While that run fails, sign-off computes no coverage, power or IR drop.
 - Cell counts are over the requirements' figures at both levels, and the locked planned sizes (46,000 and 36,000) are twice the requirements' figures, so sign-off's size check is looser than the specification; our own pending rows hold the requirements' figures.
 - The partition misses setup by 9.3 ps at SS on plane header inputs and hold by 4.9 ps at FF on two plane inputs, both from the core side's boundary budget, and its utilization is 59.2% against the 52% outline and the own check's 5-point band. An ECO repaired both misses in its own estimate with 79 Vt swaps, but its detailed routing stopped with DRT-1231 in the third pass and wrote no database, so the fill stage still takes the route (`runs/port_eco.rst`).
-- The top (runs route_top_5 and signoff_top_1, `runs/top_route.rst`): setup -71.2 ps at SS and hold -23.9 ps at FF with the partition's views, 1,852 router violations and 83 LVS shorts, slew up to 2.1 ns on the unbuffered `scan_mode` net, the shift mode's output hold on the link outputs (-290.2 ps, from the shift SDC's reference), the partition's early LEF under the layout where sign-off compares the final one, and every gate-level run failing from random starts on a link-side ready or valid in the first link reset, whose cause is not yet found. Sign-off's drc and the checks after it had not finished when these figures were taken, as `runs/top_route.rst` says.
+- The top (runs route_top_5 and signoff_top_1, `runs/top_route.rst`): setup -71.2 ps at SS and hold -23.9 ps at FF with the partition's views, 1,852 router violations and 83 LVS shorts, slew up to 2.1 ns on the unbuffered `scan_mode` net, the shift mode's output hold on the link outputs (-290.2 ps, from the shift SDC's reference), the partition's early LEF under the layout where sign-off compares the final one, and every gate-level run failing from random starts on a link-side ready or valid in the first link reset, whose cause is not yet found. Sign-off's routing check fails 23 of its 26 rule items, and its drc, clocks, sdc, constrained and exceptions checks had not finished when these figures were taken, as `runs/top_route.rst` says.
 - Flat timing across the levels misses setup by 249.9 ps at SS: with the partitions' registers in view, the link inputs count from the link flops' mean arrival, and the top's hold delay on them (about 220 ps at SS) leaves the partition too little; the fabric paths into the partitions miss by up to 180 ps across 150 ps of clock skew between the levels.
 - The top's clock: core_clk reaches the registers of both levels after 544.6 to 730.6 ps (185.9 ps skew, flat at SS) against 600 ps and 100 ps. The 600 ps target cannot be met from the west port at SS, since the trunk alone takes about 400 ps to the farthest partition pin (`runs/top_clock_trunk.rst`).
 - The snoop slots hand out the lowest free slot where the specification hands them out in turn (review row L9), and claims sent again are chosen lowest slot first. A bench run for the first fails on this RTL and passes with a rotating pointer; both join the design together with a partition run. No bench run checks the second.
