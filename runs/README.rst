@@ -386,12 +386,12 @@ DRC and routing do not exist yet at this stage.
    * - signoff_top_1
      - 1fe91d7
      - uwt_top
-     - first full sign-off run of the top (signoff 1.6d, ``--record``)
+     - first full sign-off run of the top (signoff 1.6d, ``--record``): SIGNOFF FAIL, 12 checks passing
      - -71.2 (SS)
      - 182 endpoints
      - TT -9.8, FF -23.9 ps
      - n/a
-     - 83 LVS shorts
+     - 98 DRC faults, 83 LVS shorts
      - n/a
      - top_route.rst
    * - final_top_2

@@ -127,8 +127,8 @@ Sign-off (signoff_top_1)
 ------------------------
 
 The first full ``signoff run signoff/uwt_top.toml -j 8 --record`` started at 00:57 on the layout of final_top_1.
-Its DRC splits the top's GDS into 379 windows, and 80 of them had been checked after 43 minutes, so the run could not end within the session.
-The figures below are the checks that had ended when this record was written. The ones not listed (drc, clocks, sdc, constrained, exceptions and levels) had not ended after 98 minutes, with 205 of the 379 DRC windows checked, and none of them is taken as passed.
+Its DRC splits the top's GDS into 379 windows, and the run took 2 hours 5 minutes in all.
+It ended SIGNOFF FAIL with 12 checks passing, and wrote its figures to ``runs/signoff.csv``.
 
 ==============  ========  ==============================================================
 Check           Result    Figure
@@ -142,6 +142,9 @@ crossings       PASS      5 of 5
 placement       PASS      4 of 4
 parasitics      PASS      3 of 3
 corners         PASS      11 of 11
+sdc             PASS      30 of 30
+constrained     PASS      19 of 19
+exceptions      PASS      3 of 3
 bench           OPEN      22 of 23, test=workload at 977 against 980 (pending)
 coverage        OPEN      not computed while test=workload fails (pending)
 size            FAIL      55,308 cells against 54,000
@@ -157,6 +160,14 @@ slack           FAIL      36 of 45; setup -71.2 ps (SS), hold -9.8 ps (TT) and -
 lvs             FAIL      83 shorts
 routing         FAIL      3 of 26 items; the twelve listed count 1,042 violations, 633 of
                           them end-of-line keep-out on M2, and two cut shorts
+clocks          FAIL      5 of 10; core_clk port skew 93.1 ps at SS (at most 50 ps,
+                          722 of 4,101 port registers over), clock slew 94.8 ps at TT
+                          on 32 pins (at most 60 ps)
+drc             FAIL      3 of 11 rule items; 98 faults on M4, M5, V3, V4 and V5
+                          (M4 spacing 54, M4 bends 18, V5 spacing 15), which stock
+                          blocks do not have
+levels          FAIL      the partition's own report says FAIL
+goals           ERROR     no write rate figure, since the workload run fails
 mutants         FAIL      24 of 30 in all (80%, at least 85), with the bench of 1fe91d7,
                           which the run had compiled before the bench of 9138d15 was merged
 ==============  ========  ==============================================================

@@ -9,7 +9,7 @@ Each port is a hardened partition (`uwt_port`, eight copies), and the top (`uwt_
 
 **Status: not signed off.** This is the first full pass, still open.
 The partition is taken to GDS and its hand-off views, and its fourth `signoff` run ends SIGNOFF FAIL with 18 checks passing; it failed only on pending rows that no longer fail (now removed) and on two small timing misses on the fabric side (setup -9.3 ps at SS, hold -4.9 ps at FF), which are now listed.
-The top is placed, clocked, routed in detail (1,852 router violations left after three passes), streamed with the partitions, and has its views; its first full `signoff` run ended SIGNOFF FAIL (`runs/top_route.rst`), and flat timing of both levels misses setup by 249.9 ps at SS.
+The top is placed, clocked, routed in detail (1,852 router violations left after three passes), streamed with the partitions, and has its views; its first full `signoff` run ended SIGNOFF FAIL with 12 checks passing (`runs/top_route.rst`), and flat timing of both levels misses setup by 249.9 ps at SS.
 The RTL was frozen at commit 6a7cacd; commit 8d1f2d3 changed the top's fabric stage after the freeze, for the reason given in `doc/plan.rst` ("RTL freeze").
 Figures name their run in `runs/README.rst`: the partition's layout (run route_port_5) and its sign-off with the bench and mutants, and the top's placement and clock tree (runs place_top_6, cts_top_7), are on commit ac8aa78 (`runs/link_budget_levels.rst`); the top's route, final stage, sign-off, flat timing and clock targets (runs route_top_5, final_top_1, signoff_top_1) are on commit 1fe91d7 and the top's mutants with the bench of commit 9138d15 (`runs/top_route.rst`).
 
@@ -32,7 +32,7 @@ Figures name their run in `runs/README.rst`: the partition's layout (run route_p
 | `lnk_clk` skew and insertion | 80 ps, 350 ps from the pin | 31.3 ps, 192.3 to 226.9 ps (SS, flat, routed) | `scripts/clock_targets.tcl`, `runs/top_route.rst` |
 | static IR drop | 1% partition, 2% top (3% in all) | not computed: sign-off takes the activity from the workload run, which misses its rate | sign-off |
 | DRC after routing, `uwt_port` | none | sign-off's routing check finds 6 violations after five passes (end-of-line and spacing on M2 and M3), no short; its DRC deck finds no fault beyond a stock block's | sign-off on run route_port_5 |
-| DRC after routing, `uwt_top` | none | 1,852 router violations after three passes (104 shorts), 83 shorts in sign-off's LVS, **missed** | run route_top_5, sign-off signoff_top_1 |
+| DRC after routing, `uwt_top` | none | 1,852 router violations after three passes (104 shorts), 83 shorts in sign-off's LVS, 98 DRC faults beyond a stock block's, **missed** | run route_top_5, sign-off signoff_top_1 |
 
 ## What is closed and what is open
 
@@ -43,7 +43,7 @@ Open (sign-off's misses and the project's own stand in `signoff/pending`):
 - The workload reaches 977 writes per 1000 cycles on its slowest port against 980. Three attempts missed it (credits and spine buffer, rebid priority, a second bid per port), and closing it needs two answers per port per cycle or more banks. While that run fails, sign-off computes no coverage, power or IR drop.
 - Cell counts are over the requirements' figures at both levels, and the locked planned sizes (46,000 and 36,000) are twice the requirements' figures, so sign-off's size check is looser than the specification; our own pending rows hold the requirements' figures.
 - The partition misses setup by 9.3 ps at SS on plane header inputs and hold by 4.9 ps at FF on two plane inputs, both from the core side's boundary budget, and its utilization is 59.2% against the 52% outline and the own check's 5-point band. An ECO repaired both misses in its own estimate with 79 Vt swaps, but its detailed routing stopped with DRT-1231 in the third pass and wrote no database, so the fill stage still takes the route (`runs/port_eco.rst`).
-- The top (runs route_top_5 and signoff_top_1, `runs/top_route.rst`): setup -71.2 ps at SS and hold -23.9 ps at FF with the partition's views, 1,852 router violations and 83 LVS shorts, slew up to 2.1 ns on the unbuffered `scan_mode` net, the shift mode's output hold on the link outputs (-290.2 ps, from the shift SDC's reference), the partition's early LEF under the layout where sign-off compares the final one, and every gate-level run failing from random starts on a link-side ready or valid in the first link reset, whose cause is not yet found. Sign-off's routing check fails 23 of its 26 rule items, and its drc, clocks, sdc, constrained and exceptions checks had not finished when these figures were taken, as `runs/top_route.rst` says.
+- The top (runs route_top_5 and signoff_top_1, `runs/top_route.rst`): setup -71.2 ps at SS and hold -23.9 ps at FF with the partition's views, 1,852 router violations and 83 LVS shorts, slew up to 2.1 ns on the unbuffered `scan_mode` net, the shift mode's output hold on the link outputs (-290.2 ps, from the shift SDC's reference), the partition's early LEF under the layout where sign-off compares the final one, and every gate-level run failing from random starts on a link-side ready or valid in the first link reset, whose cause is not yet found. Sign-off's routing check fails 23 of its 26 rule items and its clocks check the core_clk port skew (93.1 ps against 50 ps at SS), while sdc, constrained and exceptions pass; its DRC finds 98 faults beyond a stock block's (`runs/top_route.rst`).
 - Flat timing across the levels misses setup by 249.9 ps at SS: with the partitions' registers in view, the link inputs count from the link flops' mean arrival, and the top's hold delay on them (about 220 ps at SS) leaves the partition too little; the fabric paths into the partitions miss by up to 180 ps across 150 ps of clock skew between the levels.
 - The top's clock: core_clk reaches the registers of both levels after 544.6 to 730.6 ps (185.9 ps skew, flat at SS) against 600 ps and 100 ps. The 600 ps target cannot be met from the west port at SS, since the trunk alone takes about 400 ps to the farthest partition pin (`runs/top_clock_trunk.rst`).
 - The snoop slots hand out the lowest free slot where the specification hands them out in turn (review row L9), and claims sent again are chosen lowest slot first. A bench run for the first fails on this RTL and passes with a rotating pointer; both join the design together with a partition run. No bench run checks the second.
