@@ -163,7 +163,7 @@ Work after the first review changed the architecture, and the plan was reviewed 
    * - L9
      - Port 0's device sends snoop A, which takes slot 0 and is answered, and then snoop B while slots 0 to 15 are all free. The specification hands out free slots in turn, so B takes slot 1; the RTL hands out the lowest free slot, so B takes slot 0 again, and a slot number returns to one set sooner than the specification allows.
      - moderate
-     - None in the design yet. A bench run that checks the slot each snoop carries to the fabric (test=slot_order) finds 47 of 53 snoops out of turn on this RTL and none with a rotating pointer in ``uwt_snoop_slots``. The run and the fix go in together, with a partition run, and the bench then needs room for a thirteenth run, since sign-off takes twelve.
+     - None in the design yet. A bench run that checks the slot each snoop carries to the fabric (test=slot_order) finds 47 of 53 snoops out of turn on this RTL and none with a rotating pointer in ``uwt_snoop_slots``. The run and the fix go in together, with a partition run, and the bench then needs room for a thirteenth run, since sign-off takes twelve (``runs/slot_order.rst``).
      - found by tracing the snoop slots in a probe while writing the tests for the surviving mutants
      - Open, listed.
 
