@@ -1,11 +1,12 @@
 // Snoop slots: claim, forward, free and respond for up to 16 snoops
 //
-// A snoop taken from the link gets a free slot and claims its line in the
-// directory. Once the claim is written the snoop goes to the fabric with the
-// slot as its id, and the host's response frees the claim and then goes to
-// the link with the device's id restored. A claim that found its set taken
-// is sent again 16 cycles after the answer. Claims that exist when the link
-// enters reset are marked stale, and their responses are not sent to the link.
+// A snoop taken from the link gets the next free slot in turn and claims its
+// line in the directory. Once the claim is written the snoop goes to the
+// fabric with the slot as its id, and the host's response frees the claim and
+// then goes to the link with the device's id restored. A claim that found its
+// set taken is sent again 16 cycles after the answer. Claims that exist when
+// the link enters reset are marked stale, and their responses are not sent to
+// the link.
 
 module uwt_snoop_slots (
   input  logic        clock,
@@ -107,12 +108,25 @@ module uwt_snoop_slots (
   endfunction
 
   // New snoops
+  // The search starts after the slot handed out last, so that a slot number
+  // comes back to one set as late as possible.
+  logic [3:0]  last_taken;
+  logic [15:0] above_last;
   logic [15:0] take_select;
   logic        take;
 
-  assign take_select = lowest(is_free);
+  assign above_last  = is_free & (16'hfffe << last_taken);
+  assign take_select = (|above_last) ? lowest(above_last) : lowest(is_free);
   assign snoop_ready = (|is_free) & !freeze & !link_in_reset;
   assign take        = snoop_valid & snoop_ready;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      last_taken <= 4'd15;
+    end else if (take) begin
+      last_taken <= encode(take_select);
+    end
+  end
 
   // Snoop responses from the fabric
   logic [3:0]  response_slot;

@@ -26,9 +26,18 @@ module uwt_tb;
   real link_phase[PORTS];
   logic core_clk = 0;
   logic [PORTS-1:0] lnk_clk = '0;
-  logic core_rst_n = 0;
-  logic [PORTS-1:0] lnk_rst_n = '0;
+  logic core_rst_n = 1;
+  logic [PORTS-1:0] lnk_rst_n = '1;
   bit clocks_set = 0;
+
+  // The resets fall 1 ps in, not at time zero. Verilator sees no falling edge on a two-state
+  // signal that starts low, so the reset synchronizers' asynchronous assertion would never
+  // fire and their stages would keep their random start values until the first clock edge.
+  initial begin
+    #0.001;
+    core_rst_n = 0;
+    lnk_rst_n = '0;
+  end
 
   // Fabric side
   logic [PORTS-1:0] fab_pl0_valid;
@@ -1354,6 +1363,9 @@ module uwt_tb;
     wait_running();
     $display("NOTE slowest write from the west edge to lnk_out: %0d ps", model.latency_worst_ps);
     model.latency_limit_cycles = 0;
+
+    // Snoop slots in turn, once the writes are done
+    slot_order(0);
     drain(2500);
     audit();
   endtask
@@ -1844,6 +1856,116 @@ module uwt_tb;
     join
     drain(2500);
     audit();
+  endtask
+
+  // Snoop slots handed out in turn
+  // A snoop is sent only once every earlier snoop of the run has either had its response taken on lnk_srsp
+  // or reached the fabric and is held there by the host, so the slots in use are known exactly when it
+  // arrives. Held snoops answer only when released. The first slot of the sequence is taken as it comes.
+  bit [45:0] order_lines [$];
+  bit order_held [$];
+  int order_last;
+  int order_checked;
+  int order_missed;
+
+  function automatic bit order_settled(int n);
+    snoop_rec s;
+    foreach (order_lines[i]) begin
+      s = snoop_on_line(order_lines[i], n);
+      if (s == null) return 0;
+      if (s.fabric_ps < 0) return 0;
+      if (s.device_ps < 0 && !(order_held[i] && s.host_ps < 0)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit [15:0] order_busy(int n);
+    bit [15:0] busy = '0;
+    snoop_rec s;
+    foreach (order_lines[i]) begin
+      s = snoop_on_line(order_lines[i], n);
+      if (s.device_ps < 0) busy[s.slot] = 1;
+    end
+    return busy;
+  endfunction
+
+  function automatic int next_in_turn(int last, bit [15:0] busy);
+    for (int step = 1; step <= 16; step++) begin
+      if (!busy[(last + step) % 16]) return (last + step) % 16;
+    end
+    return -1;
+  endfunction
+
+  task automatic order_snoop(int n, bit held);
+    bit [45:0] line = unclaimed_line();
+    bit [15:0] busy;
+    snoop_rec s;
+    int expected;
+    int limit = cycle + 400;
+    while (!order_settled(n) && cycle < limit) @(posedge core_clk);
+    if (!order_settled(n)) begin
+      model.error(n, now_ps(), "snoops of the slot order run not settled within 400 cycles");
+      return;
+    end
+    busy = order_busy(n);
+    expected = next_in_turn(order_last, busy);
+
+    knobs.host_delay_for_line[line].push_back(held ? 100000 : 2);
+    knobs.snoop_requests[n].push_back(line);
+    order_lines.push_back(line);
+    order_held.push_back(held);
+    limit = cycle + 200;
+    do begin
+      @(posedge core_clk);
+      s = snoop_on_line(line, n);
+    end while ((s == null || s.fabric_ps < 0) && cycle < limit);
+    if (s == null || s.fabric_ps < 0) begin
+      model.error(n, now_ps(), $sformatf("snoop on line %h did not reach the fabric within 200 cycles", line));
+      return;
+    end
+
+    if (order_last < 0) begin
+      $display("NOTE port %0d: first snoop after the reset took slot %0d", n, s.slot);
+    end else begin
+      order_checked++;
+      if ((order_busy(n) | (16'd1 << s.slot)) != (busy | (16'd1 << s.slot))) begin
+        model.error(n, now_ps(), $sformatf("slots in use changed while the snoop on line %h was taken", line));
+      end else if (s.slot != expected) begin
+        order_missed++;
+        model.error(n, now_ps(), $sformatf("snoop on line %h took slot %0d, expected %0d (last handed out %0d, slots in use %b)",
+                                           line, s.slot, expected, order_last, busy));
+      end
+    end
+    order_last = s.slot;
+  endtask
+
+  task automatic order_release(int n);
+    foreach (host_queue[n][i]) host_queue[n][i].due = cycle + 1;
+    foreach (order_held[i]) order_held[i] = 0;
+  endtask
+
+  task automatic slot_order(int port);
+    order_last = -1;
+    order_checked = 0;
+    order_missed = 0;
+
+    // All slots free, past the wrap
+    repeat (18) order_snoop(port, 0);
+
+    // Three neighbours held, then freed behind the turn
+    repeat (3) order_snoop(port, 1);
+    repeat (14) order_snoop(port, 0);
+    order_release(port);
+    repeat (3) order_snoop(port, 0);
+
+    // Scattered slots held
+    for (int step = 0; step < 6; step++) order_snoop(port, step % 2 == 0);
+    repeat (8) order_snoop(port, 0);
+    order_release(port);
+    repeat (2) order_snoop(port, 0);
+
+    $display("NOTE port %0d: %0d snoops checked for their slot, %0d out of turn", port, order_checked, order_missed);
+    if (order_checked != 53) model.error(port, now_ps(), $sformatf("%0d of 53 snoops checked for their slot", order_checked));
   endtask
 
   task automatic run_test();
