@@ -3,21 +3,9 @@
 
 source flow/load.tcl
 
-# Early views come from the global route stage, after its timing repair,
-# with estimated wires, so that the top can be placed and clocked while the
-# partition is routed in detail. From the clock tree stage they carried the
-# link inputs' hold misses that the partition's repair on global routes
-# mends, and the top would have repaired them a second time.
-if {[info exists ::env(VIEWS)] && $::env(VIEWS) eq "early"} {
-  read_db $out/6_1_grt.odb
-  set_layers
-  set_wire_rc -clock -layer M5
-  set views $out/views_early
-} else {
-  read_db $out/6_final.odb
-  read_spef $out/6_final.spef
-  set views $out/views
-}
+read_db $out/6_final.odb
+read_spef $out/6_final.spef
+set views $out/views
 file mkdir $views
 
 # Timing model
@@ -28,9 +16,6 @@ set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-if {[info exists ::env(VIEWS)] && $::env(VIEWS) eq "early"} {
-  estimate_parasitics -placement
-}
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # Abstract

@@ -1,6 +1,5 @@
 # Clock tree stage of one level
 
-set early_views 1
 source flow/load.tcl
 
 # Clock tree and routing stages run on 8 threads. Results depend on the

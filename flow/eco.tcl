@@ -52,6 +52,148 @@ set report $out/reports/6_3_eco.rpt
 file delete $report
 report_slack $report "Before the ECO, extracted"
 
+# Vt swaps
+# A swap between Vt flavours of one cell keeps its footprint and pins, so
+# the routed wires stay as they are and no routing follows. Setup is
+# repaired this way first. The global route only starts the router, because
+# a repair without it crashed in the router's net callback (second ECO of
+# the partition).
+global_route -allow_congestion
+estimate_parasitics -placement
+foreach scene $scenes {
+  read_spef -corner $scene $out/6_2_route.spef
+}
+read_constraints constraints/$level.func.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+proc cell_base {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp \
+  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_size_down
+
+# The kit's Liberty has no footprints, so the repair also swaps cells of
+# one size and function across types (HB4xp67 for BUFx4), whose pins
+# differ. Those go back.
+set vt_swaps 0
+set reverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_masters $name]} {
+    utl::error FLW 183 "the Vt repair added $name"
+  }
+  set was [dict get $routed_masters $name]
+  set now [[$inst getMaster] getName]
+  if {$was eq $now} {
+    continue
+  }
+  if {[cell_base $was] eq [cell_base $now]} {
+    incr vt_swaps
+  } else {
+    $inst swapMaster [$db findMaster $was]
+    incr reverted
+  }
+}
+report_slack $report "After $vt_swaps Vt swaps for setup ($reverted swaps to other cells taken back)"
+
+proc worst_slack {side} {
+  global scenes
+  set worst 1.0
+  foreach name $scenes {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $name] $side])}]
+  }
+  return $worst
+}
+
+proc path_hold_slack {pin} {
+  set worst 1.0
+  foreach path_end [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return $worst
+}
+
+# Hold by Vt
+# A cell on a hold miss takes its next slower flavour (SL to L, L to R)
+# where setup keeps 5 ps everywhere, or what it had if less. Hold buffers
+# would need new wires.
+set hold_swaps 0
+set setup_floor [expr {min(5e-12, [worst_slack max])}]
+for {set round 0} {$round < 4} {incr round} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set pin_name [get_full_name $pin]
+      set slash [string last / $pin_name]
+      if {$slash > 0} {
+        lappend cells [string range $pin_name 0 [expr {$slash - 1}]]
+      }
+    }
+    lappend misses [list [get_full_name [$path_end pin]] [lsort -unique $cells]]
+  }
+  if {[llength $misses] == 0} {
+    break
+  }
+  set round_swaps 0
+  foreach miss $misses {
+    lassign $miss end_pin cells
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set was [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $was -> base flavour]} {
+        continue
+      }
+      set slower [$db findMaster $base[dict get {SL L L R} $flavour]]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      set hold_before [path_hold_slack $end_pin]
+      if {$hold_before >= 0.0} {
+        break
+      }
+      $inst swapMaster $slower
+      if {[worst_slack max] < $setup_floor || [path_hold_slack $end_pin] <= $hold_before} {
+        $inst swapMaster [$db findMaster $was]
+      } else {
+        incr round_swaps
+      }
+    }
+  }
+  incr hold_swaps $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+report_slack $report "After $hold_swaps Vt swaps for hold"
+
+# Rerouting ECO
+# Only where misses remain and the level allows it. At the top a detailed
+# routing pass takes over half an hour, so its misses stay for the next
+# route.
+set eco_reroute [expr {min([worst_slack max], [worst_slack min]) < 0.0 && [dict get {uwt_port 1 uwt_top 0} $level]}]
+if {!$eco_reroute} {
+  set channel [open $report a]
+  puts $channel "\nVt swaps only, wires as routed"
+  close $channel
+  write_db $out/6_3_eco.odb
+  foreach scene $scenes {
+    report_checks -path_delay max -scenes $scene -group_path_count 1 -digits 1 >> $report
+    report_checks -path_delay min -scenes $scene -group_path_count 1 -digits 1 >> $report
+  }
+  exit
+}
+
 # Cells as routed
 set block [ord::get_db_block]
 set before [dict create]
@@ -149,16 +291,14 @@ legalize_changed
 # The repair works on the extracted parasitics, so that it sees the misses
 # that the reports show, and on placement estimates for the nets that it
 # changes. Estimates from global routes of the routed database failed on
-# nets whose routes reached only some of their pins (RSZ-0074). The global
-# route only starts the router: without it, the first pin swap crashed in
-# the router's net callback.
-global_route -allow_congestion
+# nets whose routes reached only some of their pins (RSZ-0074), and after
+# the Vt swaps the resizer took those again unless told otherwise.
 estimate_parasitics -placement
 foreach scene $scenes {
   read_spef -corner $scene $out/6_2_route.spef
 }
 read_constraints constraints/$level.func.sdc
-report_slack $report "Before the repair, extracted wires read again"
+report_slack $report "Before the repair"
 
 # Repair
 # Hold buffers go in with 5 ps to spare and no setup path may get worse.

@@ -16,7 +16,7 @@ $(addprefix final-,$(LEVELS)): final-%: build/%/6_final.odb
 $(addprefix gds-,$(LEVELS)): gds-%: build/%/6_final.gds
 
 # Fill, netlist and parasitics
-build/%/6_final.md5: build/%/6_2_route.odb flow/final.tcl flow/%.tcl $(FINAL_SCRIPTS) FORCE
+build/%/6_final.md5: build/%/6_3_eco.odb flow/final.tcl flow/%.tcl $(FINAL_SCRIPTS) FORCE
 	$(call stamp,final)
 
 build/%/6_final.odb: build/%/6_final.md5
@@ -57,19 +57,6 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	$(eval $(call report_rule,$(level),$(mode),$(corner))))))
 $(addprefix reports-,$(LEVELS)): reports-%: \
 	$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),build/%/reports/7_$(mode)_$(corner).rpt))
-
-# Early views of the partition, from its global route stage, for the top's
-# floorplan, placement, clock tree and routing
-.PRECIOUS: build/uwt_port/views_early.md5
-build/uwt_port/views_early.md5: build/uwt_port/6_1_grt.odb flow/abstract.tcl constraints/uwt_port.func.sdc \
-		$(FINAL_SCRIPTS) FORCE
-	$(call stamp,views_early)
-
-build/uwt_port/views_early/uwt_port_%.lib: build/uwt_port/views_early.md5
-	@mkdir -p build/uwt_port/views_early
-	LEVEL=uwt_port CORNER=$* VIEWS=early $(OPENROAD_RUN) -log build/uwt_port/logs/5_views_early_$*.log flow/abstract.tcl
-
-build/uwt_port/views_early/uwt_port.lef: build/uwt_port/views_early/uwt_port_SS.lib
 
 # Views, one corner a session
 # With several corners loaded, the fast view got the slow corner's

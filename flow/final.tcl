@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set_thread_count 8
-read_db $out/6_2_route.odb
+read_db $out/6_3_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set_layers

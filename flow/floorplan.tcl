@@ -1,6 +1,5 @@
 # Floorplan stage of one level, run as: LEVEL=uwt_port openroad -exit flow/floorplan.tcl
 
-set early_views 1
 source flow/load.tcl
 
 # Netlist

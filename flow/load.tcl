@@ -18,14 +18,11 @@ source $platform_dir/liberty_suppressions.tcl
 # Timing views of one corner, SS unless a session asks for another
 set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "SS"}]
 
-# The top is placed, clocked and routed against the partition's early views
-# from its clock tree stage, and its ECO and reports use the routed
-# partition's views.
-if {[info exists early_views]} {
-  set partition_views build/uwt_port/views_early
-} else {
-  set partition_views build/uwt_port/views
-}
+# The top is planned, placed and routed against the routed partition's
+# views. With the early views, from the partition's global route, the top's
+# layout held an abstract that sign-off's macro check no longer matched
+# (run signoff_top_1).
+set partition_views build/uwt_port/views
 
 proc level_liberty {corner} {
   global level liberty macro_liberty partition_views

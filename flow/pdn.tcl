@@ -1,6 +1,5 @@
 # Power grid stage of one level
 
-set early_views 1
 source flow/load.tcl
 read_db $out/2_scan.odb
 

@@ -5,8 +5,6 @@ PHYSICAL_SCRIPTS := flow/load.tcl flow/platform.tcl
 CORNERS := SS TT FF
 PARTITION_VIEWS := build/uwt_port/views/uwt_port.lef \
 	$(foreach corner,$(CORNERS),build/uwt_port/views/uwt_port_$(corner).lib)
-PARTITION_EARLY_VIEWS := build/uwt_port/views_early/uwt_port.lef \
-	$(foreach corner,SS FF,build/uwt_port/views_early/uwt_port_$(corner).lib)
 
 .PRECIOUS: build/%/2_floorplan.md5 build/%/2_floorplan.odb build/%/2_scan.md5 \
 	build/%/2_scan.odb build/%/3_pdn.md5 build/%/3_pdn.odb build/%/4_place.md5
@@ -20,12 +18,12 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: build/%/2_floorplan.odb
 $(addprefix place-,$(LEVELS)): place-%: build/%/4_place.odb
 
 # Floorplan
-# The top is planned, placed, clocked and routed against the partition's early
-# views, from its global route stage, and repaired against the final ones.
+# The top is planned, placed, clocked and routed against the routed
+# partition's views.
 build/%/2_floorplan.md5: build/%/1_synth.v flow/floorplan.tcl flow/%.tcl \
 		constraints/%.func.sdc $(PHYSICAL_SCRIPTS) FORCE
 	$(call stamp,floorplan)
-build/uwt_top/2_floorplan.md5: $(PARTITION_EARLY_VIEWS)
+build/uwt_top/2_floorplan.md5: $(PARTITION_VIEWS)
 
 build/%/2_floorplan.odb: build/%/2_floorplan.md5
 	@mkdir -p build/$*/logs

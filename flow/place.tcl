@@ -1,6 +1,5 @@
 # Placement stage of one level
 
-set early_views 1
 source flow/load.tcl
 read_db $out/3_pdn.odb
 read_constraints constraints/$level.func.sdc
@@ -49,6 +48,17 @@ foreach cell [list $tie_high_cell $tie_low_cell] {
 # Sign-off wants a buffer between every switching port and the logic. Clock
 # ports keep their nets, so the tree starts at the pin.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# Ports under case analysis
+# They get their buffer here, and the case analysis is lifted while
+# repair_design buffers the net behind it, because the timer sees a
+# constant there and leaves its slew unrepaired.
+if {[info exists case_port_buffers]} {
+  foreach name $case_port_buffers {
+    set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$port_net getName] -buffer_name ${name}_port_buffer
+  }
+}
 
 # Die-edge ports of the top
 # The strips between the partitions and the north and south die edges have
@@ -181,7 +191,14 @@ estimate_parasitics -placement
 # Repair and legalize
 # Setup is repaired here with a margin, because the placement estimate reads
 # about 30 ps better than the first global route.
+if {[info exists case_port_buffers]} {
+  unset_case_analysis [get_ports $case_port_buffers]
+}
 repair_design
+# As the functional SDC holds them
+if {[info exists case_port_buffers]} {
+  set_case_analysis 0 [get_ports $case_port_buffers]
+}
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 detailed_placement

@@ -19,7 +19,7 @@ build/%/5_cts.md5: build/%/4_place.odb flow/cts.tcl flow/%.tcl \
 		constraints/%.func.sdc $(ROUTE_SCRIPTS) FORCE
 	$(call stamp,cts)
 
-build/uwt_top/5_cts.md5: $(PARTITION_EARLY_VIEWS) flow/clock_trunk.tcl flow/clock_balance.tcl
+build/uwt_top/5_cts.md5: $(PARTITION_VIEWS) flow/clock_trunk.tcl flow/clock_balance.tcl
 
 build/%/5_cts.odb: build/%/5_cts.md5
 	LEVEL=$* $(OPENROAD_ROUTE_RUN) -log build/$*/logs/5_cts.log flow/cts.tcl
@@ -36,11 +36,9 @@ build/%/6_2_route.odb: build/%/6_1_grt.odb
 	@test -f $@ || { echo "$@ is missing, see build/$*/logs/6_route.log"; exit 1; }
 
 # Timing ECO on the routed database
-# Port buffers, setup and hold repair, and more detailed routing passes. It
-# runs on demand (make eco-uwt_port) and writes 6_3_eco.odb beside the
-# route. Its first run on the partition rerouted every net in its first
-# detailed routing pass (34 minutes, 2,659 violations), so the fill stage
-# still takes the route.
+# Vt swaps on the extracted wires first, which keep every wire. Where misses
+# remain, the partition goes on to sizing, hold buffers and detailed routing
+# of the nets around the changed cells. The fill stage takes its database.
 .PHONY: $(addprefix eco-,$(LEVELS))
 $(addprefix eco-,$(LEVELS)): eco-%: build/%/6_3_eco.odb
 .PRECIOUS: build/%/6_3_eco.md5 build/%/6_3_eco.odb

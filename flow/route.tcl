@@ -1,6 +1,5 @@
 # Global and detailed routing of one level
 
-set early_views 1
 source flow/load.tcl
 set_thread_count 12
 
@@ -71,16 +70,9 @@ report_slack $report "After global route"
 # Cells added or resized here are rerouted incrementally, unless the level
 # sets route_again_after_repair: then the repair works on the first global
 # route's wires, and the whole design is routed globally again once the
-# repaired cells are legal. At the top, the incremental route after the
-# repair stopped with GRT-0228, an edge usage counter that had wrapped to
-# 65,535 (run route_top_4), after an hour of repair that was then lost, so
-# the repaired placement is also written out before that route. The top
-# takes this path. The setting stands here rather than in the top's settings
-# file because every stage of the top reads that file, so a change there
-# would place the top again; it moves there with the next change that
-# places the top anyway.
+# repaired cells are legal.
 if {![info exists route_again_after_repair]} {
-  set route_again_after_repair [expr {$level eq "uwt_top"}]
+  set route_again_after_repair 0
 }
 set route_again $route_again_after_repair
 if {!$route_again} {

@@ -1,6 +1,5 @@
 # Scan flop swap of one level, run between floorplan and power grid
 
-set early_views 1
 source flow/load.tcl
 read_db $out/2_floorplan.odb
 

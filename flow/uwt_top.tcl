@@ -69,6 +69,10 @@ set scan_chains {
 # within 470 ps of lnk_clk_n's edge at the port at SS.
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set edge_port_pattern lnk_*
+# buffer_ports leaves scan_mode alone, since case analysis holds it, and it
+# reached its nine loads across the die from the pin (slew 2.1 ns at SS,
+# run signoff_top_1).
+set case_port_buffers {scan_mode}
 
 # Placement
 # Routability mode spreads the fabric stage and the spine buffers away from
@@ -113,8 +117,13 @@ set repair_after_tree 1
 # iteration after 35 minutes (run route_top_1, stopped). It now stops after
 # ten, and detailed routing takes the overflow that remains.
 set route_congestion_iterations 10
+# The incremental route after the repair stopped with GRT-0228, an edge
+# usage counter that had wrapped (run route_top_4), so the repaired design
+# is routed globally again in full (two minutes).
+set route_again_after_repair 1
 
 # Detailed routing
-# The router stops after two passes, so that a run of the top ends in bounded
-# time. Violations left then are reported by the stage and listed as misses.
-set route_end_iteration 2
+# Three passes left 1,852 violations, still falling by a third a pass, most
+# of them end-of-line rules on M2 in the crossbar between the bank pairs
+# (run route_top_5). The router now runs six passes.
+set route_end_iteration 5
