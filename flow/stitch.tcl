@@ -3,13 +3,18 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Buffer beside a scan port, legalized with the rest after placement
-proc scan_port_buffer {bterm input_net output_net name} {
+# Buffer beside a scan port, or beside a given cell, legalized with the rest
+# after placement
+proc scan_port_buffer {bterm input_net output_net name {beside NULL}} {
   global block port_buffer_cell
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
-  lassign [$bterm getFirstPinLocation] found x y
+  if {$beside eq "NULL"} {
+    lassign [$bterm getFirstPinLocation] found x y
+  } else {
+    lassign [$beside getLocation] x y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
@@ -145,12 +150,16 @@ dict for {port chains} $scan_chains {
     set scan_out [$block findBTerm scan_out\[$chain\]]
     set old_net [$scan_out getNet]
     $scan_out disconnect
+    # At the top the buffer stands beside the chain's last flop, whose output
+    # also feeds logic, and placement repair buffers the wire to the pin.
+    # Joined to the flop's net directly, scan_out[2] met logic without a
+    # port buffer (run signoff_top_1).
+    set port_net [odb::dbNet_create $block scan_out_buffered_$chain]
+    $scan_out connect $port_net
     if {[info exists ::scan_port_buffers]} {
-      set port_net [odb::dbNet_create $block scan_out_buffered_$chain]
-      $scan_out connect $port_net
       scan_port_buffer $scan_out $previous $port_net scan_out_buffer_$chain
     } else {
-      $scan_out connect $previous
+      scan_port_buffer $scan_out $previous $port_net scan_out_buffer_$chain [lindex $members end]
     }
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       set loads 0
