@@ -47,38 +47,28 @@ set_output_delay {*}$core_outside -max 650 $core_outputs
 set_output_delay {*}$core_outside -min -95 $core_outputs
 
 # Link side
-# The inputs count both bounds from the mean arrival at the link flops, as
-# the specification counts the link budgets: the latest 550 ps after it, and
-# 10 ps more for the wire to the top's pin, and the earliest at it. The
-# top's lnk_clk_n reaches no register of its own, so the top counts from the
-# clock's edge at its port and puts the hold delay that this level's tree
-# asks for (its insertion, 200 to 280 ps at SS) on its side of the pins,
-# between its port buffers and this level's pins (doc/plan.rst, "Link
-# budgets between the levels").
-# The outputs count their latest bound from the lnk_clk pin, so that they
-# reach the top's ports in time: 500 ps at the die edge, 40 ps of the top's
-# clock wire from its port to this level's pin and 50 ps of its port buffer.
-# The earliest output counts from the link flops' mean arrival. OpenSTA
-# keeps one reference point for each port and clock, so the output bounds
-# both count from the clock's edge and the earliest adds the mean, in a
-# session with several corners the smallest (FF), where it binds.
-proc link_flop_arrival {pick} {
-  lassign [::clock_arrival::measure lnk_clk] name pins means
-  if {![dict size $means]} {
-    return 0.0
-  }
-  return [sta::time_sta_ui [tcl::mathfunc::$pick {*}[dict values $means]]]
-}
-set link_outside [at_mean_arrival lnk_clk]
+# The link clock comes from the PHY with its data, so both are timed from
+# the lnk_clk pin, as the top times them from its port. Counted from the
+# link flops' mean arrival (about 220 ps at SS) the latest input and the
+# earliest seen by the top left the window between them 220 ps short, so
+# flat timing missed setup by 250 ps on lnk_srsp_ready_1 (run route_top_5).
+# The inputs allow 10 ps for the top's port buffer and wire, less the 40 ps
+# by which the clock reaches this level's pin later than the port, and
+# this level repairs their hold (doc/plan.rst, "Link budgets between the
+# levels").
+# The outputs reach the top's ports in time: 500 ps at the die edge, 40 ps
+# of the top's clock wire from its port to this level's pin and 50 ps of its
+# port buffer.
 set link_inputs [get_ports -filter "direction == input" {lnk_*_valid lnk_*_ready lnk_*_data}]
 set link_outputs [get_ports -filter "direction == output" {lnk_*_valid lnk_*_ready lnk_*_data}]
-set_input_delay {*}$link_outside -max 560 $link_inputs
-set_input_delay {*}$link_outside -min 0 $link_inputs
+set_input_delay -clock lnk_clk -max 560 $link_inputs
+set_input_delay -clock lnk_clk -min -30 $link_inputs
 set_output_delay -clock lnk_clk -max 590 $link_outputs
-set_output_delay -clock lnk_clk -min [expr {-[link_flop_arrival min]}] $link_outputs
+set_output_delay -clock lnk_clk -min 0 $link_outputs
 
 # Scan ports
 # Chain 3 runs on lnk_clk, so its ends are timed against that clock.
+set link_outside [at_mean_arrival lnk_clk]
 set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core_outside -max 650 $core_chain_in

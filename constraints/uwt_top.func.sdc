@@ -42,16 +42,19 @@ set_output_delay {*}$core_outside -max 450 $fabric_outputs
 set_output_delay {*}$core_outside -min 0 $fabric_outputs
 
 # Links at the north and south edges, each against its own clock
+# Each link's data comes and goes with its clock at the die edge, so it is
+# timed from the clock's edge at the port. Counted from the link flops'
+# mean, as a flat session would, the two levels' bounds disagreed by the
+# partition's insertion (run route_top_5).
 foreach clock [get_clocks lnk_clk_*] {
   set name [get_full_name $clock]
   regexp {_([0-9]+)$} $name -> port
-  set link_outside [at_mean_arrival $name]
   set link_inputs [get_ports -filter "direction == input" "lnk_*_valid_$port lnk_*_ready_$port lnk_*_data_$port"]
   set link_outputs [get_ports -filter "direction == output" "lnk_*_valid_$port lnk_*_ready_$port lnk_*_data_$port"]
-  set_input_delay {*}$link_outside -max 550 $link_inputs
-  set_input_delay {*}$link_outside -min 0 $link_inputs
-  set_output_delay {*}$link_outside -max 500 $link_outputs
-  set_output_delay {*}$link_outside -min 0 $link_outputs
+  set_input_delay -clock $name -max 550 $link_inputs
+  set_input_delay -clock $name -min 0 $link_inputs
+  set_output_delay -clock $name -max 500 $link_outputs
+  set_output_delay -clock $name -min 0 $link_outputs
 }
 
 # Scan ports

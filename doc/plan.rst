@@ -330,27 +330,26 @@ The partition's link constraints add 10 ps to the top's figures for that crossin
 Link budgets between the levels
 """""""""""""""""""""""""""""""
 
-``lnk_clk_n`` reaches no register of the top's own, so the top counts its link budgets from the clock's edge at the die-edge port, while the partition counts them from the mean arrival at its link flops, about 200 to 280 ps after its ``lnk_clk`` pin at SS.
-Sign-off's port limits bind both levels, at least 550 ps for the latest input and 500 ps for the latest output, and no earliest input or output later than the point they count from.
-
-Counting the earliest link input from the pin, as the partition did up to run route_port_4, puts the whole hold delay that the link tree asks for inside the partition; with the latest input counted from the link flops, an input then has little more than 100 ps between its shortest and its longest branch at SS, and the snoop and ready inputs did not fit (``runs/link_window.rst``).
-The partition therefore counts both input bounds from its link flops, as the specification does, and the top, which counts the earliest input from its port, puts the hold delay on its side of the partition's pins, between its fixed port buffers and the pins:
+Each link's data comes from the PHY together with ``lnk_clk_n``, so both levels count the link budgets from the clock's edge at their own pin, the partition at its ``lnk_clk`` pin and the top at its die-edge port.
+Sign-off's port limits bind both levels, at least 550 ps for the latest input and 500 ps for the latest output, and no earliest input or output later than the clock's edge.
+The partition's sign-off configuration times its link ports against the pin for that reason, and the top's ``lnk_clk_n`` reaches no register of its own, so it counts from the port in any case.
 
 =====================  ==================================  ==================================
 Bound                  Counted from                        Value in the partition's SDC
 =====================  ==================================  ==================================
-input, latest          the mean arrival at the link flops  560 ps after it
-input, earliest        the mean arrival at the link flops  0 ps after it
+input, latest          the ``lnk_clk`` pin                 560 ps after it
+input, earliest        the ``lnk_clk`` pin                 30 ps before it
 output, latest         the ``lnk_clk`` pin                 590 ps before the next edge there
-output, earliest       the mean arrival at the link flops  0 ps after it
+output, earliest       the ``lnk_clk`` pin                 0 ps after it
 =====================  ==================================  ==================================
 
-The inputs' 10 ps over the specification's 550 ps are the wire from the top's port buffer to the partition's pin.
+The inputs' 10 ps over the specification's 550 ps are the top's port buffer and its wire to the partition's pin, and the earliest input allows for the top's clock wire reaching the partition's pin up to 40 ps after the port.
 The outputs' 590 ps are the specification's 500 ps at the die edge, about 40 ps of the top's ``lnk_clk_n`` wire from its port to the partition's pin and about 50 ps of the top's port buffer, so a link output leaves the partition's pin within 380 ps of the pin's clock edge at SS, its clock tree included.
 
-At the top, a link input then needs delay between its port buffer and the partition's pin of about the partition's link insertion at each corner, less its own path to the flop.
-The top's clock tree stage leaves those nets free for hold repair and holds only the port nets, whose fixed buffers the repair could not move (``flow/cts.tcl``).
-Counted against the latest input, the top's delay costs no setup there, since the partition's view takes the same insertion off the required time; in flat timing, which counts both bounds from the link flops, it does, and the link inputs' window there is about 420 ps less that delay.
+The hold delay that the link tree asks for, about its insertion at each corner, sits inside the partition, on the branch from the input pin to the link flops.
+The latest input gains the same insertion on its capture edge, so an input has about 410 ps less its delay cells between the pin and a flop at SS.
+A first budget counted the latest input from the link flops and the earliest from the pin, and left little more than 100 ps for that branch (``runs/link_window.rst``).
+A second counted both input bounds from the link flops and put the hold delay at the top, between its port buffers and the partition's pins; the top's own timing was met, but flat timing, which counts from the link flops, missed setup by 250 ps on ``lnk_srsp_ready_1``, because the top's delay cells then stood in the latest input's path as well (run route_top_5).
 
 The clock trees of both levels are built from LVT buffers, which shortens the link insertion and with it the hold delay at the top and the link outputs' path.
 

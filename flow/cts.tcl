@@ -245,11 +245,8 @@ report_slack $report "Slack before repair"
 # repair then found no load that it could buffer on a link input's port net
 # and stopped the stage (RSZ-3009 on lnk_srsp_ready_6, run cts_top_5), so
 # the port net of each such buffer is dont_touch as well. The net between
-# the buffer and the partition's pin stays free: the link inputs' hold delay
-# goes there, since the top counts their earliest change from its port and
-# the partition's from its link flops (doc/plan.rst, "Link budgets between
-# the levels"). The partition has no dont_touch port buffer, so this changes
-# nothing there.
+# the buffer and the partition's pin stays free for repair. The partition
+# has no dont_touch port buffer, so this changes nothing there.
 set held_port_nets 0
 if {[info exists port_buffer_cell]} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -290,10 +287,10 @@ if {$repair_after_tree} {
   repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
 
   # The partition's link inputs need about the link tree's insertion as
-  # delay at every corner (three or four HB4 cells each), since the top
-  # counts their earliest change from its port. The passes above left 968
-  # endpoints short on the partition, a further pass with the delay cells
-  # mended most of them in a trial on that database.
+  # delay at every corner (three or four HB4 cells each), since both levels
+  # count their earliest change from the clock's edge at the pin. The passes
+  # above left 968 endpoints short on the partition, a further pass with the
+  # delay cells mended most of them in a trial on that database.
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -57,10 +57,10 @@ if {[info exists route_congestion_iterations]} {
 }
 global_route -verbose -congestion_report_file $out/reports/6_congestion.rpt {*}$route_options
 estimate_parasitics -global_routing
-# The partition's link budgets add the link flops' mean clock arrival as a
-# number, measured when the SDC is read. Read before any wires, it came out
-# 65 ps short at SS (run route_port_3: 744 ps of input delay here, 810 ps in
-# the reports on extracted wires), so the SDC is read again on the wires.
+# The core-side budgets count from the registers' mean clock arrival,
+# measured when the SDC is read. Read before any wires, the link flops'
+# mean came out 65 ps short at SS (run route_port_3), so the SDC is read
+# again on the wires.
 read_constraints constraints/$level.func.sdc
 set report $out/reports/6_1_grt.rpt
 file delete $report

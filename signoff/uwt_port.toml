@@ -22,12 +22,13 @@ sdc = ["constraints/uwt_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/uwt_port.shift.sdc"]
 
-# Link ports go straight to the die edge
+# Link ports go straight to the die edge, with the link clock beside them
 [[timing.port]]
 name = ["lnk_*"]
 modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.50]
+against = "pin"
 
 # Boundary budgets: 350 ps inside the partition on either side of the inner edge
 [[timing.port]]
