@@ -177,6 +177,14 @@ for {set round 0} {$round < 4} {incr round} {
 }
 report_slack $report "After $hold_swaps Vt swaps for hold"
 
+# The Vt swaps alone keep every wire, so their database is written first
+# and stands unless a rerouting ECO below completes.
+write_db $out/6_3_eco.odb
+foreach scene $scenes {
+  report_checks -path_delay max -scenes $scene -group_path_count 1 -digits 1 >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 1 -digits 1 >> $report
+}
+
 # Rerouting ECO
 # Only where misses remain and the level allows it. At the top a detailed
 # routing pass takes over half an hour, so its misses stay for the next
@@ -186,11 +194,6 @@ if {!$eco_reroute} {
   set channel [open $report a]
   puts $channel "\nVt swaps only, wires as routed"
   close $channel
-  write_db $out/6_3_eco.odb
-  foreach scene $scenes {
-    report_checks -path_delay max -scenes $scene -group_path_count 1 -digits 1 >> $report
-    report_checks -path_delay min -scenes $scene -group_path_count 1 -digits 1 >> $report
-  }
   exit
 }
 
@@ -387,7 +390,15 @@ global_route -allow_congestion -congestion_report_file $out/reports/6_3_eco_cong
 # violations left by the main route.
 set eco_route_iterations [dict get {uwt_port 6 uwt_top 3} $level]
 set stage_start [clock seconds]
-detailed_route -output_drc $out/reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+# Twice the router stopped in its third pass with DRT-1231 on two scan
+# inputs beside changed cells (runs/port_eco.rst). The Vt swaps' database
+# then stands.
+if {[catch {detailed_route -output_drc $out/reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations} message]} {
+  set channel [open $report a]
+  puts $channel "\nRerouting ECO stopped ($message), Vt swaps only, wires as routed"
+  close $channel
+  exit
+}
 set route_seconds [expr {[clock seconds] - $stage_start}]
 
 set failed [catch {check_placement -verbose -report_file_name $out/reports/6_3_check_placement.rpt} message]
