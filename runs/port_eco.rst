@@ -83,3 +83,39 @@ The detailed router again worked over the whole partition in its first pass (29 
 The likely cause is a changed cell beside each of them, but the run wrote no database, so that was not checked.
 The script now also destroys the wires of the nets on every cell within 0.5 um of a changed cell, so that the router reaches those pins afresh (for the two scan inputs above, 32 cells and 71 nets). That version has not run. It needs about 1.5 hours of the machine, which went to the top's route instead.
 The fill stage still takes the route, and the partition's figures stay those of run route_port_5.
+
+Vt swaps first (trial on route_port_5)
+--------------------------------------
+
+Run: ``flow/eco.tcl`` of commit eea5015 as a trial (``TRIAL=eco_vt``) on a copy of the routed database and SPEF of run route_port_5, OpenROAD at 8 threads.
+A swap between the Vt flavours of one cell keeps its footprint and pins, so the stage now repairs with such swaps first and keeps every wire.
+
+The resizer's Vt move also swapped two HB4xp67 delay cells for BUFx4 cells of the same size, since the kit's Liberty gives no footprints.
+Their pins differ, so the stage takes such swaps back, which left 1.5 ps of the setup miss.
+The hold pass then gives a cell on a hold miss its next slower flavour wherever setup keeps its slack.
+
+.. code-block:: text
+
+   Before the ECO, extracted
+   SS             -9.5        -51.4         24.6          0.0
+   FF            150.2          0.0         -4.9         -8.5
+   After 76 Vt swaps for setup (2 swaps to other cells taken back)
+   SS             -1.5         -1.5         24.6          0.0
+   FF            152.9          0.0         -4.9        -10.8
+   After 5 Vt swaps for hold
+   SS             -1.5         -1.5         24.6          0.0
+   FF            150.5          0.0         -2.3         -3.3
+
+=========================  ===============  ====================
+Figure                     route_port_5     Vt swaps (extracted)
+=========================  ===============  ====================
+Setup WNS at SS            -9.5 ps          -1.5 ps
+Hold WNS at FF             -4.9 ps          -2.3 ps
+Cells changed              n/a              81 Vt swaps
+Wires changed              n/a              none
+=========================  ===============  ====================
+
+With misses left, the trial went on to the rerouting step, which added one buffer, resized six cells, routed 858 nets again (36 changed cells and their neighbours) and stopped once more in its third detailed routing pass, with DRT-1231 on the same two scan inputs as before, after about 70 minutes.
+Rerouting the neighbours' nets did not help, so the cause is the pin access of those two flops beside the legalized new cells, which was not examined further.
+The stage now writes the Vt swaps' database first, and that database stands when the rerouting step stops.
+The figures above are the stage's own, on the extracted wires of the route, since the trial wrote no new extraction.
