@@ -1816,6 +1816,122 @@ module uwt_tb;
     end
   endtask
 
+  // Snoops of a port not yet answered by the host
+  function automatic bit snoops_open(int n);
+    if (model.ports[n].pending_snoops.size() != 0 || knobs.snoop_requests[n].size() != 0) return 1;
+    foreach (model.ports[n].slot_snoop[s]) if (model.ports[n].slot_snoop[s] != null) return 1;
+    return 0;
+  endfunction
+
+  // First claims on slots that have sent claims again
+  // Each of the 16 slots first meets a set that another port claims, so that every slot has sent a claim
+  // again. Fillers then bring the turn round to slot 15, seven snoops that wait on claimed sets take slots 0
+  // to 6, and bursts of nine snoops on free lines take slots 7 to 15. Their claims are first claims, not
+  // repeats, so none of them may wait behind the frees of the burst or the seven repeats, which are chosen
+  // lowest slot first. Each must reach the fabric within 40 cycles of its transfer on lnk_snp, as in the
+  // first claim phase.
+  task automatic turn_claim_phase(int n, int claimer);
+    bit [45:0] history [$];
+    bit [45:0] fillers [$];
+    bit [45:0] waiting [$];
+    bit [45:0] fresh [$];
+    bit [45:0] line;
+    snoop_rec found;
+    bit [15:0] slots_seen = '0;
+    longint delay;
+    longint slowest = 0;
+    int last;
+    int limit = cycle + 2000;
+
+    // Both ports without snoops
+    while ((snoops_open(n) || snoops_open(claimer)) && cycle < limit) @(posedge core_clk);
+    if (snoops_open(n) || snoops_open(claimer)) begin
+      model.error(n, now_ps(), "snoops of earlier phases still open 2000 cycles before the turn claim phase");
+      return;
+    end
+    wait_cycles(20);
+
+    // Every slot answered hit once
+    for (int i = 0; i < 16; i++) begin
+      line = unclaimed_line();
+      history.push_back(line);
+      knobs.host_delay_for_line[line].push_back(120);
+      knobs.snoop_requests[claimer].push_back(line);
+    end
+    foreach (history[i]) wait_fabric_snoop(history[i], claimer, found);
+    foreach (history[i]) knobs.snoop_requests[n].push_back(history[i]);
+    limit = cycle + 1000;
+    while (!all_delivered(history, n) && cycle < limit) @(posedge core_clk);
+    if (!all_delivered(history, n)) begin
+      model.error(n, now_ps(), "responses to 16 snoops on lines claimed by another port not delivered within 1000 cycles");
+      return;
+    end
+    last = snoop_on_line(history[15], n).slot;
+
+    // Turn round to slot 15
+    for (int slot = last + 1; slot < 16; slot++) begin
+      line = unclaimed_line();
+      fillers.push_back(line);
+      knobs.host_delay_for_line[line].push_back(2);
+      knobs.snoop_requests[n].push_back(line);
+    end
+    limit = cycle + 600;
+    while (!all_delivered(fillers, n) && cycle < limit) @(posedge core_clk);
+    if (!all_delivered(fillers, n)) begin
+      model.error(n, now_ps(), $sformatf("responses to %0d snoops on free lines not delivered within 600 cycles", fillers.size()));
+      return;
+    end
+
+    // Slots 0 to 6 sent again for the rest of the phase
+    for (int i = 0; i < 7; i++) begin
+      line = unclaimed_line();
+      waiting.push_back(line);
+      knobs.host_delay_for_line[line].push_back(500);
+      knobs.snoop_requests[claimer].push_back(line);
+    end
+    foreach (waiting[i]) wait_fabric_snoop(waiting[i], claimer, found);
+    foreach (waiting[i]) knobs.snoop_requests[n].push_back(waiting[i]);
+    wait_cycles(60);
+
+    // Snoops on free lines in bursts, at most nine unanswered
+    limit = cycle + 400;
+    while (fresh.size() < 18 && cycle < limit) begin
+      int open = 0;
+      foreach (fresh[i]) begin
+        found = snoop_on_line(fresh[i], n);
+        if (found == null) open++;
+        else if (found.device_ps < 0) open++;
+      end
+      if (open < 9) begin
+        line = unclaimed_line();
+        fresh.push_back(line);
+        knobs.host_delay_for_line[line].push_back(2);
+        knobs.snoop_requests[n].push_back(line);
+      end
+      @(posedge core_clk);
+    end
+    while (!all_delivered(fresh, n) && cycle < limit) @(posedge core_clk);
+    foreach (fresh[i]) begin
+      found = snoop_on_line(fresh[i], n);
+      if (found == null) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h was not taken on lnk_snp", fresh[i]));
+        continue;
+      end
+      if (found.fabric_ps < 0) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h did not reach the fabric", fresh[i]));
+        continue;
+      end
+      slots_seen[found.slot] = 1;
+      delay = (found.fabric_ps - found.snoop_ps) / model.core_period_ps;
+      if (delay > slowest) slowest = delay;
+      if (delay > 40) begin
+        model.error(n, now_ps(), $sformatf("snoop on free line %h in slot %0d reached the fabric %0d cycles after lnk_snp while slots 0 to 6 were sent again",
+                                           fresh[i], found.slot, delay));
+      end
+    end
+    $display("NOTE port %0d: snoops on free lines in slots %b reached the fabric at most %0d cycles after lnk_snp, with slots 0 to 6 sent again", n, slots_seen, slowest);
+  endtask
+
   task automatic test_repeats();
     for (int n = 0; n < PORTS; n++) begin
       knobs.cpl_delay_min[n] = 10;
@@ -1854,6 +1970,7 @@ module uwt_tb;
       repeat_cap_phase(3, 4);
       all_slots_phase(1);
     join
+    turn_claim_phase(7, 0);
     drain(2500);
     audit();
   endtask
