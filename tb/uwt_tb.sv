@@ -1970,7 +1970,16 @@ module uwt_tb;
       repeat_cap_phase(3, 4);
       all_slots_phase(1);
     join
-    turn_claim_phase(7, 0);
+
+    // First claims on port 7, and stale slots on a second port once its snoops are answered
+    fork
+      turn_claim_phase(7, 0);
+      begin
+        int limit = cycle + 1000;
+        while (snoops_open(1) && cycle < limit) @(posedge core_clk);
+        stale_slot_phase(1);
+      end
+    join
     drain(2500);
     audit();
   endtask
