@@ -119,15 +119,18 @@ proc path_hold_slack {pin} {
   return $worst
 }
 
-# Hold by Vt
-# A cell on a hold miss takes its next slower flavour (SL to L, L to R)
-# where setup keeps 5 ps everywhere, or what it had if less. Hold buffers
-# would need new wires.
-set hold_swaps 0
-set setup_floor [expr {min(5e-12, [worst_slack max])}]
-for {set round 0} {$round < 4} {incr round} {
+proc path_setup_slack {pin} {
+  set worst 1.0
+  foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return $worst
+}
+
+# Cells of the worst path into each endpoint that misses
+proc missed_paths {side} {
   set misses {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 \
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 200 \
                       -endpoint_path_count 1 -slack_max 0] {
     set cells {}
     foreach pin [[$path_end path] pins] {
@@ -139,6 +142,67 @@ for {set round 0} {$round < 4} {incr round} {
     }
     lappend misses [list [get_full_name [$path_end pin]] [lsort -unique $cells]]
   }
+  return $misses
+}
+
+# Setup by Vt
+# The resizer took the delay cells of the link inputs' hold branches for
+# faster buffers of another type (run route_port_6), so a cell on a setup
+# miss also takes its next faster flavour (R to L, L to SL) itself, where
+# hold keeps what it had and no worse setup appears elsewhere.
+set setup_swaps 0
+set hold_floor [expr {min(0.0, [worst_slack min])}]
+for {set round 0} {$round < 4} {incr round} {
+  set misses [missed_paths max]
+  if {[llength $misses] == 0} {
+    break
+  }
+  set round_swaps 0
+  foreach miss $misses {
+    lassign $miss end_pin cells
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set was [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $was -> base flavour]} {
+        continue
+      }
+      set faster [$db findMaster $base[dict get {R L L SL} $flavour]]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      set setup_before [path_setup_slack $end_pin]
+      if {$setup_before >= 0.0} {
+        break
+      }
+      set worst_before [worst_slack max]
+      $inst swapMaster $faster
+      if {[worst_slack min] < $hold_floor || [path_setup_slack $end_pin] <= $setup_before
+          || [worst_slack max] < $worst_before} {
+        $inst swapMaster [$db findMaster $was]
+      } else {
+        incr round_swaps
+      }
+    }
+  }
+  incr setup_swaps $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+report_slack $report "After $setup_swaps more Vt swaps for setup, cell by cell"
+
+
+# Hold by Vt
+# A cell on a hold miss takes its next slower flavour (SL to L, L to R)
+# where setup keeps 5 ps everywhere, or what it had if less. Hold buffers
+# would need new wires.
+set hold_swaps 0
+set setup_floor [expr {min(5e-12, [worst_slack max])}]
+for {set round 0} {$round < 4} {incr round} {
+  set misses [missed_paths min]
   if {[llength $misses] == 0} {
     break
   }

@@ -20,8 +20,16 @@ The first failure reads:
 
    ERROR t=247500 ps port=0: snoop on line 3ff87abe8a4e took slot 0, expected 1 (last handed out 0, slots in use 0000000000000000)
 
-Neither change is in the design.
-The bench run needs room for a thirteenth run, or a place in an existing run, and the RTL change needs a partition run and a top run after it.
+Both changes went into the design with commit bdf1ac4.
+The check runs at the end of ``test=latency`` (the task ``slot_order``) rather than as a run of its own, so the bench keeps its twelve runs, and on the new RTL it reads:
+
+.. code-block:: text
+
+   NOTE port 0: first snoop after the reset took slot 0
+   NOTE port 0: 53 snoops checked for their slot, 0 out of turn
+
+The partition was routed again on that RTL (run route_port_6); the top has not been routed on it yet.
+The text below is the record of the first bench run.
 ``runs/slot_order_bench.patch`` is the bench change as ``git format-patch`` wrote it, and the RTL change, which has only bench evidence (no synthesis, mutants or coverage), is:
 
 .. code-block:: diff

@@ -192,3 +192,15 @@ Supplies of the link port buffers (final_top_2)
 The fill stage now lifts the mark while it connects the supplies and stops if any supply pin is left on no net; that check fails on the database of final_top_1 with 3,696 pins.
 Run again on the same route, the stage left no pin unconnected, the GDS came out the same size (191,148,342 bytes), and ``signoff run --only grid`` with its own output folder passed 7 of 8 items, the eighth being our pending row for the grid, which is now removed.
 The views and reports above are those of final_top_1, whose timing is the same.
+
+Gate-level runs and shift output hold, after the fact
+------------------------------------------------------
+
+The gate-level failures came from the bench, not the design.
+Its resets started low at time zero, and Verilator sees no falling edge on a two-state signal that starts low, so the RTL reset synchronizers of the partitions (``always_ff @(posedge clock or negedge reset_n_in)``) never saw their asynchronous assertion and kept their random start values until the first clock edge.
+The cell models of the partition's own netlist clear on the level, which is why its gate-level runs passed.
+The bench's resets now fall 1 ps in (commit bdf1ac4), and ``signoff run --only gatesim`` on the netlists of final_top_2 then passes 22 of 24 items: only ``test=workload`` fails, on both netlists from every start, at its write rate of 977 against 980.
+
+The shift SDC now counts the outputs from the clock's edge at the ports, where the tester samples, with the register mean added to the latest bound only (commit eea5015).
+``signoff run --only slack`` on the layout of final_top_2 then finds no output hold miss in the shift mode (it was -290.2 ps at SS), and shows the scan path between registers with 110 ps of skew at FF in that mode too (-23.9 ps, 84 endpoints), which the output misses had hidden.
+The other slack figures are unchanged.
