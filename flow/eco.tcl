@@ -128,10 +128,10 @@ proc path_setup_slack {pin} {
 }
 
 # Cells of the worst path into each endpoint that misses
-proc missed_paths {side} {
+proc missed_paths {side {below 0.0}} {
   set misses {}
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 200 \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max [sta::time_sta_ui $below]] {
     set cells {}
     foreach pin [[$path_end path] pins] {
       set pin_name [get_full_name $pin]
@@ -196,13 +196,16 @@ report_slack $report "After $setup_swaps more Vt swaps for setup, cell by cell"
 
 
 # Hold by Vt
-# A cell on a hold miss takes its next slower flavour (SL to L, L to R)
-# where setup keeps 5 ps everywhere, or what it had if less. Hold buffers
-# would need new wires.
+# A cell on a hold path with less than 5 ps takes its next slower flavour
+# (SL to L, L to R) where setup keeps 5 ps everywhere, or what it had if
+# less. Hold buffers would need new wires. The margin covers this session's
+# three scenes, which read hold at FF about 6 ps better than the report's
+# session with one corner (run route_port_6).
+set hold_margin 5e-12
 set hold_swaps 0
 set setup_floor [expr {min(5e-12, [worst_slack max])}]
 for {set round 0} {$round < 4} {incr round} {
-  set misses [missed_paths min]
+  set misses [missed_paths min $hold_margin]
   if {[llength $misses] == 0} {
     break
   }
@@ -223,7 +226,7 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       set hold_before [path_hold_slack $end_pin]
-      if {$hold_before >= 0.0} {
+      if {$hold_before >= $hold_margin} {
         break
       }
       $inst swapMaster $slower
