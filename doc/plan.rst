@@ -579,5 +579,8 @@ Commit      Change                                          Reason
             flops, not through clock gates.                 follow ``out_ready`` or ``fab_srsp_valid`` in the same
                                                             cycle, and a gate takes its enable several hundred
                                                             picoseconds before its registers see the clock.
+bdf1ac4     The snoop slots search for a free slot from     A bench check written from the Interface specification
+            the one after the slot handed out last.         ("Snoops") found 47 of 53 snoops out of turn, since the
+                                                            slots handed out the lowest free one (review row L9).
 ==========  ==============================================  ==========================================================
 

@@ -100,6 +100,11 @@ foreach inst [$block getInsts] {
     incr reverted
   }
 }
+# The resizer puts placement estimates on the nets that it touches, so the
+# extracted wires are read again before the passes below.
+foreach scene $scenes {
+  read_spef -corner $scene $out/6_2_route.spef
+}
 report_slack $report "After $vt_swaps Vt swaps for setup ($reverted swaps to other cells taken back)"
 
 proc worst_slack {side} {
@@ -245,8 +250,35 @@ for {set round 0} {$round < 4} {incr round} {
 report_slack $report "After $hold_swaps Vt swaps for hold"
 
 # The Vt swaps alone keep every wire, so their database is written first
-# and stands unless a rerouting ECO below completes.
-write_db $out/6_3_eco.odb
+# and stands unless a rerouting ECO below completes. In this session the
+# router's callbacks drop the wires of a swapped cell's nets (293 nets open
+# in sign-off's LVS, run route_port_6), so the swaps are made again on a
+# copy of the routed database that no tool watches, and that copy is
+# written.
+set swaps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $routed_masters [$inst getName]] ne $master} {
+    lappend swaps [$inst getName] $master
+  }
+}
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $out/6_2_route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach {name master} $swaps {
+  set inst [$routed_block findInst $name]
+  $inst swapMaster [$routed findMaster $master]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+      utl::error FLW 184 "net [$net getName] of $name has no wire after the swap"
+    }
+  }
+}
+odb::write_db $routed $out/6_3_eco.odb
+set channel [open $report a]
+puts $channel "\n[expr {[llength $swaps] / 2}] cells swapped on the routed database"
+close $channel
 foreach scene $scenes {
   report_checks -path_delay max -scenes $scene -group_path_count 1 -digits 1 >> $report
   report_checks -path_delay min -scenes $scene -group_path_count 1 -digits 1 >> $report
