@@ -153,12 +153,18 @@ proc missed_paths {side {below 0.0}} {
 # Setup by Vt
 # The resizer took the delay cells of the link inputs' hold branches for
 # faster buffers of another type (run route_port_6), so a cell on a setup
-# miss also takes its next faster flavour (R to L, L to SL) itself, where
-# hold keeps what it had and no worse setup appears elsewhere.
+# path with less than the setup margin also takes its next faster flavour
+# (R to L, L to SL) itself, where hold keeps the hold margin (or what it
+# had, if less) and no worse setup appears elsewhere.
+# Margins: this session of three scenes read setup at SS 3.0 ps better
+# (+0.2 against -2.8 ps) and hold at FF about 6 ps better than the
+# reports' sessions of one corner on the same database (route_port_6).
+set setup_margin 5e-12
+set hold_margin 8e-12
 set setup_swaps 0
-set hold_floor [expr {min(0.0, [worst_slack min])}]
+set hold_floor [expr {min($hold_margin, [worst_slack min])}]
 for {set round 0} {$round < 4} {incr round} {
-  set misses [missed_paths max]
+  set misses [missed_paths max $setup_margin]
   if {[llength $misses] == 0} {
     break
   }
@@ -179,7 +185,7 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       set setup_before [path_setup_slack $end_pin]
-      if {$setup_before >= 0.0} {
+      if {$setup_before >= $setup_margin} {
         break
       }
       set worst_before [worst_slack max]
@@ -201,14 +207,11 @@ report_slack $report "After $setup_swaps more Vt swaps for setup, cell by cell"
 
 
 # Hold by Vt
-# A cell on a hold path with less than 5 ps takes its next slower flavour
-# (SL to L, L to R) where setup keeps 5 ps everywhere, or what it had if
-# less. Hold buffers would need new wires. The margin covers this session's
-# three scenes, which read hold at FF about 6 ps better than the report's
-# session with one corner (run route_port_6).
-set hold_margin 5e-12
+# A cell on a hold path with less than the hold margin takes its next
+# slower flavour (SL to L, L to R) where setup keeps its margin everywhere,
+# or what it had if less. Hold buffers would need new wires.
 set hold_swaps 0
-set setup_floor [expr {min(5e-12, [worst_slack max])}]
+set setup_floor [expr {min($setup_margin, [worst_slack max])}]
 for {set round 0} {$round < 4} {incr round} {
   set misses [missed_paths min $hold_margin]
   if {[llength $misses] == 0} {
