@@ -150,6 +150,33 @@ proc missed_paths {side {below 0.0}} {
   return $misses
 }
 
+# A path's pins include its clock network. Clock buffers keep their
+# flavour, since a swap there moves the clock of every register below.
+proc on_clock_network {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Worst setup slack through a cell's outputs, in seconds
+proc cell_setup_slack {inst} {
+  set worst 1.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, [sta::time_ui_sta $slack])}]
+    }
+  }
+  return $worst
+}
+
 # Setup by Vt
 # The resizer took the delay cells of the link inputs' hold branches for
 # faster buffers of another type (run route_port_6), so a cell on a setup
@@ -173,7 +200,7 @@ for {set round 0} {$round < 4} {incr round} {
     lassign $miss end_pin cells
     foreach name $cells {
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [on_clock_network $inst]} {
         continue
       }
       set was [[$inst getMaster] getName]
@@ -208,8 +235,11 @@ report_slack $report "After $setup_swaps more Vt swaps for setup, cell by cell"
 
 # Hold by Vt
 # A cell on a hold path with less than the hold margin takes its next
-# slower flavour (SL to L, L to R) where setup keeps its margin everywhere,
-# or what it had if less. Hold buffers would need new wires.
+# slower flavour (SL to L, L to R) where the setup slack through it keeps
+# the setup margin, or what the worst path had if less. Hold buffers would
+# need new wires. A slower cell only delays the paths through it, so hold
+# elsewhere cannot get worse. With the worst setup slack of the whole level
+# checked after each trial swap, this pass had not ended after 75 minutes.
 set hold_swaps 0
 set setup_floor [expr {min($setup_margin, [worst_slack max])}]
 for {set round 0} {$round < 4} {incr round} {
@@ -220,9 +250,13 @@ for {set round 0} {$round < 4} {incr round} {
   set round_swaps 0
   foreach miss $misses {
     lassign $miss end_pin cells
+    set hold_now [path_hold_slack $end_pin]
     foreach name $cells {
+      if {$hold_now >= $hold_margin} {
+        break
+      }
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [on_clock_network $inst]} {
         continue
       }
       set was [[$inst getMaster] getName]
@@ -233,14 +267,12 @@ for {set round 0} {$round < 4} {incr round} {
       if {$slower eq "NULL"} {
         continue
       }
-      set hold_before [path_hold_slack $end_pin]
-      if {$hold_before >= $hold_margin} {
-        break
-      }
       $inst swapMaster $slower
-      if {[worst_slack max] < $setup_floor || [path_hold_slack $end_pin] <= $hold_before} {
+      set hold_after [path_hold_slack $end_pin]
+      if {[cell_setup_slack $inst] < $setup_floor || $hold_after <= $hold_now} {
         $inst swapMaster [$db findMaster $was]
       } else {
+        set hold_now $hold_after
         incr round_swaps
       }
     }

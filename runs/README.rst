@@ -405,3 +405,36 @@ DRC and routing do not exist yet at this stage.
      - n/a
      - 11,975
      - top_route.rst
+   * - eco_port_3
+     - eea5015
+     - uwt_port
+     - ECO trial on a copy of route_port_5: Vt swaps on the extracted wires, then the rerouting step, which stopped again in its third pass (DRT-1231)
+     - -9.5 before, -1.5 after the swaps (SS, the stage's session)
+     - n/a
+     - FF -4.9 before, -2.3 ps after the swaps
+     - n/a
+     - no new database from the rerouting step
+     - n/a
+     - port_eco.rst
+   * - place_top_7
+     - eea5015
+     - uwt_top
+     - placement trial on the views of route_port_5: ``scan_mode`` buffered (BUFx24 and BUFx16f tree), global route trial
+     - -49.1 GRT
+     - n/a
+     - not run
+     - 0 in the trial
+     - n/a
+     - n/a
+     - not recorded beyond this row
+   * - route_port_6
+     - bdf1ac4 (RTL), f0563b8 (link budget), a04285c (ECO)
+     - uwt_port
+     - synthesis to GDS, ECO by 231 Vt swaps, views, reports; sign-off stopped when the session ended
+     - -44.0 extracted before the ECO; -2.8 after it (SS, report)
+     - -3,715.4 before; -7.0 after (SS)
+     - SS +25.4, TT +11.3, FF +0.2 ps (report); shift FF +9.2 ps; buffers 6.74% of area
+     - 0
+     - 2 after five passes
+     - 5,300
+     - port_route_s8.rst
