@@ -438,3 +438,25 @@ DRC and routing do not exist yet at this stage.
      - 2 after five passes
      - 5,300
      - port_route_s8.rst
+   * - route_port_7
+     - a67e9f9 (flow), bdf1ac4 (RTL)
+     - uwt_port
+     - synthesis to GDS from an empty build folder, ECO by 259 Vt swaps with clock buffers kept, views, reports, own checks
+     - -44.0 extracted before the ECO; +4.8 after it (SS, report)
+     - -3,715.4 before; 0 after (SS)
+     - SS +30.2, TT +15.8, FF +1.5 ps (report); shift FF +9.2 ps; buffers 6.74% of area
+     - 0
+     - 2 after five passes (1 in sign-off's check)
+     - 5,300
+     - port_route_s9.rst
+   * - signoff_port_3
+     - a67e9f9
+     - uwt_port
+     - full sign-off of route_port_7 (signoff 1.6, ``--record``), after a first run that failed only on two pending rows that no longer fail: SIGNOFF OPEN, 20 checks passing
+     - +4.8 (SS)
+     - 0
+     - SS +30.2, TT +15.8, FF +1.5 ps; shift FF +3.1 ps
+     - n/a
+     - 1 routing violation (M3 spacing), DRC deck clean beyond a stock block's
+     - 5,300
+     - port_route_s9.rst
