@@ -153,7 +153,7 @@ Work after the first review changed the architecture, and the plan was reviewed 
      - serious
      - The partition counts both input bounds from its link flops, as the specification does, and the latest output from its pin with 90 ps left for the top's clock wire and port buffer; the top, which counts the earliest input from its port, puts the hold delay between its fixed port buffers and the partition's pins (``doc/plan.rst``, "Link budgets between the levels"). Both levels' clock trees are LVT. An earlier step, which took the tighter of the two counts for each bound, left a link input little more than 100 ps of window at SS and missed setup by 164.4 ps (run route_port_3). With the change the partition's link side meets setup and hold at every corner (run route_port_5), and the top's clock tree stage meets setup on the link inputs with the hold delay in place (run cts_top_7).
      - ``runs/link_window.rst`` (runs route_port_3, route_port_4, cts_top_6), ``runs/link_budget_levels.rst`` (runs route_port_5, cts_top_7), ``runs/top_route.rst`` (runs route_top_5, final_top_1)
-     - Open again. The routed top met the link inputs with the partition's views, but flat timing missed setup on them by up to 249.9 ps at SS: with the partitions' registers in view the top's SDC counted the inputs from the link flops' mean arrival, so the hold delay that the top put in for its own count (about 220 ps at SS) cost the partition its window. Both levels now count the link budgets from the clock's edge at their pin, and the hold delay sits inside the partition (see the changes below). The partition's run on that budget is recorded in ``runs/port_route_s8.rst``; the top and flat timing have not run on it yet.
+     - Open again. The routed top met the link inputs with the partition's views, but flat timing missed setup on them by up to 249.9 ps at SS: with the partitions' registers in view the top's SDC counted the inputs from the link flops' mean arrival, so the hold delay that the top put in for its own count (about 220 ps at SS) cost the partition its window. Both levels now count the link budgets from the clock's edge at their pin, and the hold delay sits inside the partition (see the changes below). On that budget the partition meets setup (+4.8 ps at SS) and hold (+1.5 ps at FF) in sign-off after an ECO by Vt swaps (runs route_port_7 and signoff_port_3, ``runs/port_route_s9.rst``); the top and flat timing have not run on it yet.
    * - L8
      - The plan put partition 3's pin 330 ps from the clock port and the partition's own tree at 250 ps. The trunk of our own reaches that pin after about 420 ps at SS, and the routed partition's tree takes 327 to 373 ps, so its flops see the clock after about 780 to 830 ps against 600 ps.
      - serious
@@ -165,7 +165,7 @@ Work after the first review changed the architecture, and the plan was reviewed 
      - moderate
      - ``uwt_snoop_slots`` searches for a free slot from the one after the slot handed out last. The check (53 snoops on port 0, with every slot free and with three neighbouring or three scattered slots held by the host) runs at the end of ``test=latency``, so the bench keeps its twelve runs. It found 47 of 53 snoops out of turn on the old RTL and finds none now (``runs/slot_order.rst``).
      - ``test=latency``
-     - Fixed in the RTL and the partition's run of this change (``runs/port_route_s8.rst``); the top has not been routed on it yet.
+     - Fixed in the RTL, and the partition's sign-off on it passes the bench except for the workload's rate (runs route_port_7 and signoff_port_3); the top has not been routed on it yet.
 
 The fixes changed the architecture in six places.
 Each change was reviewed by the same method as the plan, by working a case through it step by step.
@@ -207,5 +207,5 @@ Each change was reviewed by the same method as the plan, by working a case throu
    * - Link budgets from the pin
      - Port 1's PHY changes ``lnk_srsp_ready_1`` 550 ps after its clock edge at the die edge at the latest and at the edge at the earliest. The clock reaches the partition's ``lnk_clk`` pin about 40 ps later and its link flops about 220 ps after that at SS. The top's port buffer and wire take about 40 ps, so the input reaches the partition's pin between 0 and 550 ps after the pin's edge. The partition puts its hold delay (about 130 ps at FF, 250 ps at SS) on the branch to the flops, and at SS the latest input then reaches a flop about 550 + 250 + 250 = 1,050 ps after the pin's edge, against 999.7 + 220 - 30 - 26 = 1,164 ps. Counted in a flat session, the top's SDC now names the port's clock edge, so it counts the same way.
      - No fault found. About 110 ps of setup slack remains on the longest link input branch at SS in this case.
-     - the partition's run ``runs/port_route_s8.rst``; flat timing has not run on it yet
+     - the partition's runs ``runs/port_route_s8.rst`` and ``runs/port_route_s9.rst`` (route_port_7, signoff_port_3: link inputs and outputs meet setup and hold at every corner); flat timing has not run on it yet
      - Partly covered.
