@@ -75,3 +75,16 @@ Its slack check passed every item except the two pending rows of route_port_5's 
 LVS and parasitics pass again, so the swaps were made on wires that stayed whole.
 The rows were removed and the routing row updated, and the run was repeated (signoff_port_3 in ``runs/README.rst``).
 What stays open is the workload's write rate (bench, gate-level runs, and with it coverage, power and IR drop) and the one M3 spacing violation, which no scripted step mends yet.
+
+Routing repair trial
+--------------------
+
+A trial (not part of the flow) read the ECO's database, destroyed the wires of the two nets in the route's report (``net2757`` on M3 and ``net2895`` on M2), routed every net globally and ran detailed routing with three passes at 4 threads.
+Its first pass stopped after about 18 minutes:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin write_fifo.g_word\[1\].stored\[13\]$_DFF_P_/SE does not have access point
+
+That pin's net was not touched, as with the two scan inputs in the ECO's rerouting step (``runs/port_eco.rst``).
+Detailed routing on a routed database read back from disk has now stopped this way three times, so the violation stays listed until a repair step routes the nets around such pins again as well.
