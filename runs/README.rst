@@ -460,3 +460,25 @@ DRC and routing do not exist yet at this stage.
      - 1 routing violation (M3 spacing), DRC deck clean beyond a stock block's
      - 5,300
      - port_route_s9.rst
+   * - place_top_8
+     - a67e9f9
+     - uwt_top
+     - synthesis to placement on the views of route_port_7, global route trial
+     - -163.6 estimated, -164.3 GRT (port 0's link inputs, ideal clocks)
+     - -135,569.7 estimated
+     - not run
+     - 0 in the trial
+     - n/a
+     - 11,092
+     - top_route_s9.rst
+   * - cts_top_8
+     - a67e9f9
+     - uwt_top
+     - clock tree with the trunk and balance, repair after it
+     - -49.2 estimated (SS)
+     - -922.8 (SS)
+     - SS +6.3, FF -7.9 ps estimated; 3,938 hold buffers (3.37% of area)
+     - n/a
+     - n/a
+     - 11,924
+     - top_route_s9.rst

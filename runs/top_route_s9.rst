@@ -1,0 +1,33 @@
+Top on the partition of route_port_7
+====================================
+
+Runs place_top_8 and cts_top_8 take the top from synthesis through placement and the clock tree on the views of the partition's run route_port_7 (``runs/port_route_s9.rst``), with the flow of commit a67e9f9.
+They are the first top runs with the link budgets counted from each level's pin (commit f0563b8), the case-analysis buffer on ``scan_mode`` and the routed partition's views at every stage (commit eea5015).
+Figures are at SS with the functional constraints unless a row says otherwise, on estimated wires.
+
+Placement
+---------
+
+The placed top holds 83,259 cells of its own (11,092.1 um2) and the macros in a core of 604.584 x 305.100 um, 49.2% used.
+The global route trial had no overflow (16.4% of the tracks used, 1,715,108 um of wire).
+Setup read -163.6 ps with ideal clocks and -164.3 ps on the trial's routes, on port 0's link inputs (``lnk_cpl_data_0[8]`` into ``u_port_0``), which the clock tree then met (below).
+
+Clock tree
+----------
+
+The balance of the top's tree put its registers at 696.6 to 773.4 ps (mean 728.5 ps) and the partition pins at 406.8 to 438.1 ps, with 32 macro clock pins joined to the register tree.
+The tree took 312 s and the repair after it 307 s, with 3,938 hold buffers (3.37% of the cell area).
+
+.. code-block:: text
+
+   Slack before repair
+   scene     setup WNS    setup TNS     hold WNS     hold TNS
+   SS           -176.4    -129253.8        -60.9     -32022.9
+   FF            127.8          0.0        -63.8     -26885.5
+   Slack after repair
+   SS            -49.2       -922.8          6.3          0.0
+   FF            138.8          0.0         -7.9        -35.4
+
+Port 0's link input ``lnk_cpl_data_0[8]`` now meets setup by 17.4 ps: it leaves the port 550 ps after the edge and reaches the partition's pin at 587.3 ps, where the partition's view asks for it by 604.7 ps.
+The worst setup path runs from partition 0's ``req_bank[2]`` into ``g_spine[0].u_buffer.bid_valid``, with 562.5 ps from the partition's clock pin to its output, and the spine register clocked at 622.2 ps against the partition pin's 438.7 ps.
+This is the crossing between the levels that flat timing already showed (``runs/top_route.rst``).
