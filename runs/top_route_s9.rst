@@ -31,3 +31,20 @@ The tree took 312 s and the repair after it 307 s, with 3,938 hold buffers (3.37
 Port 0's link input ``lnk_cpl_data_0[8]`` now meets setup by 17.4 ps: it leaves the port 550 ps after the edge and reaches the partition's pin at 587.3 ps, where the partition's view asks for it by 604.7 ps.
 The worst setup path runs from partition 0's ``req_bank[2]`` into ``g_spine[0].u_buffer.bid_valid``, with 562.5 ps from the partition's clock pin to its output, and the spine register clocked at 622.2 ps against the partition pin's 438.7 ps.
 This is the crossing between the levels that flat timing already showed (``runs/top_route.rst``).
+
+Global route
+------------
+
+Run route_top_6 routes the top of cts_top_8 (same flow).
+The global route, the repair on its wires and the second global route took 1,655 s and left no overflow (M4 at 32.3% and M2 at 30.5% of their tracks).
+
+.. code-block:: text
+
+   After global route
+   SS           -163.3     -31670.5        -14.2        -45.8
+   FF            136.7          0.0        -56.3     -10798.2
+   After repair on global route
+   SS            -48.8      -3992.6         -7.0         -7.0
+   FF            100.0          0.0        -12.2       -310.2
+
+Against route_top_5 at the same point (-95.8 ps of setup at SS and -37.4 ps of hold at FF) both misses are about half as large.
