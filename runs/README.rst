@@ -482,3 +482,14 @@ DRC and routing do not exist yet at this stage.
      - n/a
      - 11,924
      - top_route_s9.rst
+   * - route_top_6
+     - a67e9f9
+     - uwt_top
+     - global route, repair, second global route, detailed route (six passes) on cts_top_8; ECO and later stages not run
+     - -48.8 GRT after repair, -63.3 extracted (SS)
+     - -963.5 extracted (SS)
+     - SS -24.5, FF -11.6 ps extracted
+     - 0
+     - 4 after six passes
+     - n/a
+     - top_route_s9.rst

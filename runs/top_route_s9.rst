@@ -48,3 +48,30 @@ The global route, the repair on its wires and the second global route took 1,655
    FF            100.0          0.0        -12.2       -310.2
 
 Against route_top_5 at the same point (-95.8 ps of setup at SS and -37.4 ps of hold at FF) both misses are about half as large.
+
+Detailed route
+--------------
+
+Six passes took 3,380 s and left 4 violations, where route_top_5's three passes had left 1,852:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25253.
+   [INFO DRT-0199]   Number of violations = 3306.
+   [INFO DRT-0199]   Number of violations = 2084.
+   [INFO DRT-0199]   Number of violations = 33.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 4.
+
+Three are rechecks on ``net36733`` at (344.05, 122.93) um on M1 and M2, and one is an M3 spacing between the clock net ``clknet_0_g_spine[7].u_buffer.g_entry[1].entry_clock`` and VDD.
+On the extracted wires the route reads:
+
+.. code-block:: text
+
+   After detailed route, extracted
+   SS            -63.3       -963.5        -24.5        -34.0
+   FF            186.7          0.0        -11.6        -66.7
+
+The worst setup path runs from the crossbar's ``bank_grant[116]`` into ``g_bank[14].request_tag[5]`` at the east end of the spine, the same kind of path as in route_top_5 (-71.2 ps).
+The worst hold paths at SS are ``config_rsp_msg[59]`` into ``u_decoder.packet_tag[14]`` (-24.5 ps) and partition 7's scan output to ``scan_out[35]`` (-23.6 ps).
+The session ended before the ECO, fill, views, sign-off and flat timing of this route, and the layout picture in the README's folder is still that of route_top_5.

@@ -9,7 +9,7 @@ Each port is a hardened partition (`uwt_port`, eight copies), and the top (`uwt_
 
 **Status: not signed off.** This is the first full pass, still open.
 The partition is taken to GDS and its hand-off views, and its latest `signoff` run ends SIGNOFF OPEN with 20 checks passing: setup, hold, LVS, DRC, clocks and mutants pass, and it is open only on the workload's write rate (bench, gate-level runs, and with them coverage, power and IR drop) and one M3 spacing violation (runs route_port_7 and signoff_port_3, `runs/port_route_s9.rst`).
-The top was last routed on an earlier partition and an earlier flow (run route_top_5, 1,852 router violations left after three passes); its first full `signoff` run ended SIGNOFF FAIL with 12 checks passing (`runs/top_route.rst`). Since then the top reads the routed partition's views at every stage, buffers `scan_mode`, counts its link budgets from the port's clock edge and routes in six passes; on the partition of route_port_7 it has been placed, clocked and routed globally with no overflow, reading -48.8 ps of setup at SS and -12.2 ps of hold at FF after repair (runs place_top_8, cts_top_8 and route_top_6, `runs/top_route_s9.rst`); its detailed route, sign-off and flat timing on that partition are still to run.
+The top was last routed on an earlier partition and an earlier flow (run route_top_5, 1,852 router violations left after three passes); its first full `signoff` run ended SIGNOFF FAIL with 12 checks passing (`runs/top_route.rst`). Since then the top reads the routed partition's views at every stage, buffers `scan_mode`, counts its link budgets from the port's clock edge and routes in six passes; on the partition of route_port_7 it has been placed, clocked and routed globally with no overflow, and routed in detail in six passes with 4 violations left, reading -63.3 ps of setup at SS and -24.5 ps of hold (SS) on the extracted wires (runs place_top_8, cts_top_8 and route_top_6, `runs/top_route_s9.rst`); its ECO, fill, views, sign-off and flat timing on that route are still to run.
 The RTL was frozen at commit 6a7cacd; commits 8d1f2d3 (the top's fabric stage) and bdf1ac4 (snoop slots handed out in turn) changed it after the freeze, for the reasons given in `doc/plan.rst` ("RTL freeze").
 Figures name their run in `runs/README.rst`: the partition's layout and sign-off (runs route_port_7, signoff_port_3) are on commit a67e9f9 with the RTL of bdf1ac4; the top's route, final stage, sign-off, flat timing and clock targets (runs route_top_5, final_top_1, signoff_top_1) are on commit 1fe91d7, the top's shift output hold on commit f0563b8 (signoff `--only slack` on that layout), and the top's mutants and gate-level runs on commits 8ee09a0 and bdf1ac4 (`runs/mutants_s8.rst`, `runs/top_route.rst`).
 
