@@ -31,23 +31,16 @@ set data_inputs [get_ports -filter "direction == input" {fab_* lnk_*_valid_* lnk
 set_input_delay {*}$scan_outside -max 4000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
 
-# The earliest output counts from the clock's edge at the ports, where the
-# tester samples. The link outputs leave the partitions about 430 ps after
-# that edge, well before the top's registers see it (about 720 ps at SS),
-# so counted from their mean they missed hold by up to 290 ps (run
-# signoff_top_1). OpenSTA keeps one reference point for each port and
-# clock, so the latest output counts from the edge too and adds the mean,
-# in a session with several corners the largest.
-proc scan_register_arrival {} {
-  lassign [::clock_arrival::measure scan_clk] name pins means
-  if {![dict size $means]} {
-    return 0.0
-  }
-  return [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values $means]]]
-}
+# Outputs count from the same mean arrival. From commit f0563b8 they
+# counted from the clock's edge at the ports, which met the link outputs'
+# hold (they leave the partitions about 430 ps after that edge, before the
+# top's registers see it at about 720 ps at SS), but sign-off's constraint
+# check read that budget as [0.65, 5.31] ns against the mean arrival, an
+# earliest output easier than the specification's (run signoff_top_2). The
+# hold misses at these outputs stand in the sign-off's slack check instead.
 set data_outputs [all_outputs]
-set_output_delay -clock scan_clk -max [expr {4000 + [scan_register_arrival]}] $data_outputs
-set_output_delay -clock scan_clk -min 0 $data_outputs
+set_output_delay {*}$scan_outside -max 4000 $data_outputs
+set_output_delay {*}$scan_outside -min 0 $data_outputs
 
 # Resets
 # The raw resets are asynchronous at the pins and reach only the reset

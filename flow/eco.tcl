@@ -162,19 +162,61 @@ proc on_clock_network {inst} {
   return 0
 }
 
-# Worst setup slack through a cell's outputs, in seconds
-proc cell_setup_slack {inst} {
-  set worst 1.0
+# Cells that a Vt pass may swap. A register's clock pin is on the clock
+# network, but its flavour moves only its own clock-to-output delay and
+# setup and hold times; a register that drives a clock net (a clock gate or
+# divider) keeps its flavour. On the top's routed database every hold miss
+# left was a scan input fed straight from a register's output (run
+# route_top_6), where only the launching register's flavour can add delay
+# without new wires.
+# Registers join the candidates at the top only: the partition's ECO
+# (run route_port_7) met setup and hold with them left out, and its
+# database stays as that run wrote it.
+set swap_registers [dict get {uwt_port 0 uwt_top 1} $level]
+proc swap_candidate {inst} {
+  global swap_registers
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  if {![[$inst getMaster] isSequential]} {
+    return [expr {![on_clock_network $inst]}]
+  }
+  if {!$swap_registers} {
+    return 0
+  }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Worst slack through a cell's signal pins, in seconds: its outputs, and for
+# a register its data inputs too, whose setup and hold times move with its
+# flavour. side is max (setup) or min (hold).
+proc cell_slack {inst side} {
+  set worst 1.0
+  set sequential [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && !($sequential && [$iterm isInputSignal])} {
       continue
     }
-    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$side]
     if {[string is double -strict $slack]} {
       set worst [expr {min($worst, [sta::time_ui_sta $slack])}]
     }
   }
   return $worst
+}
+
+proc cell_setup_slack {inst} {
+  return [cell_slack $inst max]
 }
 
 # Setup by Vt
@@ -200,7 +242,7 @@ for {set round 0} {$round < 4} {incr round} {
     lassign $miss end_pin cells
     foreach name $cells {
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [on_clock_network $inst]} {
+      if {![swap_candidate $inst]} {
         continue
       }
       set was [[$inst getMaster] getName]
@@ -216,9 +258,16 @@ for {set round 0} {$round < 4} {incr round} {
         break
       }
       set worst_before [worst_slack max]
+      # A faster register shortens every hold path that it launches, so
+      # the hold slack through it keeps the hold margin too.
+      set register [[$inst getMaster] isSequential]
+      if {$register} {
+        set cell_hold_before [cell_slack $inst min]
+      }
       $inst swapMaster $faster
       if {[worst_slack min] < $hold_floor || [path_setup_slack $end_pin] <= $setup_before
-          || [worst_slack max] < $worst_before} {
+          || [worst_slack max] < $worst_before
+          || ($register && [cell_slack $inst min] < min($hold_margin, $cell_hold_before))} {
         $inst swapMaster [$db findMaster $was]
       } else {
         incr round_swaps
@@ -256,7 +305,7 @@ for {set round 0} {$round < 4} {incr round} {
         break
       }
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [on_clock_network $inst]} {
+      if {![swap_candidate $inst]} {
         continue
       }
       set was [[$inst getMaster] getName]
@@ -283,6 +332,157 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 report_slack $report "After $hold_swaps Vt swaps for hold"
+
+# Slew by Vt
+# Sign-off reads the Liberty slew limit (320 ps) on the extracted wires,
+# where the top's routed database had 177 pins over it at SS while the
+# route stage's repair had met it on global route wires (run route_top_6,
+# signoff_top_2). The driver of each net with a pin over the limit takes
+# its next faster flavour where the net's worst slew falls, the hold slack
+# through the driver keeps the hold margin (or what it had, if less) and
+# the setup slack through it keeps the setup margin (or what it had, if
+# less). Drivers that stay over need a larger
+# cell, whose pins differ, so those nets wait for the next route.
+proc slew_violators {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $scene
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc scene_slacks {} {
+  global scenes
+  set figures {}
+  foreach name $scenes {
+    foreach side {max min} {
+      lappend figures [sta::worst_slack_scene [sta::find_scene $name] $side]
+    }
+  }
+  return $figures
+}
+
+# The earlier passes' swaps left placement estimates on their nets, so the
+# extracted wires are read again first.
+foreach scene $scenes {
+  read_spef -corner $scene $out/6_2_route.spef
+}
+set slew_before [llength [slew_violators SS]]
+set slacks_before [scene_slacks]
+set slew_swaps {}
+set drivers [dict create]
+foreach pin [slew_violators SS] {
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    continue
+  }
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set drivers [[$driver getInst] getName] [$iterm getNet]
+  }
+}
+# A swapped cell's nets take placement estimates in this session (the
+# resizer's callbacks, see the global route above), so a trial swap cannot
+# be judged on the spot: in a trial that did so, the session read -850.9 ps
+# of setup at SS after the pass, where a fresh session on the written
+# database read -25.6 ps, as before it (trial top_eco_slew). The drivers
+# are therefore swapped first where the hold slack through them has room,
+# the extracted wires are read again, and each swap is judged on them: it
+# stays where its net's worst slew fell and the setup and hold slack
+# through the driver keep their margins (or what they had, if less).
+set slew_swaps {}
+set judged {}
+dict for {name net} $drivers {
+  set inst [$block findInst $name]
+  if {![swap_candidate $inst]} {
+    continue
+  }
+  set was [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $was -> base flavour]} {
+    continue
+  }
+  set faster [$db findMaster $base[dict get {R L L SL} $flavour]]
+  if {$faster eq "NULL"} {
+    continue
+  }
+  set hold_was [cell_slack $inst min]
+  if {$hold_was < 2 * $hold_margin} {
+    continue
+  }
+  lappend judged [list $inst $was $net [net_worst_slew $net] $hold_was [cell_slack $inst max]]
+}
+foreach entry $judged {
+  lassign $entry inst was
+  regexp {^(.*_ASAP7_75t_)(R|L)$} $was -> base flavour
+  $inst swapMaster [$db findMaster $base[dict get {R L L SL} $flavour]]
+}
+foreach scene $scenes {
+  read_spef -corner $scene $out/6_2_route.spef
+}
+set taken_back 0
+foreach entry $judged {
+  lassign $entry inst was net slew_was hold_was setup_was
+  if {[net_worst_slew $net] >= $slew_was || [cell_slack $inst min] < min($hold_margin, $hold_was)
+      || [cell_slack $inst max] < min($setup_margin, $setup_was)} {
+    $inst swapMaster [$db findMaster $was]
+    incr taken_back
+  } else {
+    lappend slew_swaps $inst $was
+  }
+}
+foreach scene $scenes {
+  read_spef -corner $scene $out/6_2_route.spef
+}
+set channel [open $report a]
+puts $channel "\n[llength $judged] drivers of nets over the slew limit swapped for a trial, $taken_back taken back on the extracted wires"
+close $channel
+# If any scene's worst setup or hold slack is now worse than before the
+# pass, every swap of the pass goes back.
+set worse 0
+foreach before $slacks_before after [scene_slacks] {
+  if {$after < $before - 0.05e-12} {
+    set worse 1
+  }
+}
+if {$worse} {
+  foreach {inst was} $slew_swaps {
+    $inst swapMaster [$db findMaster $was]
+  }
+  foreach scene $scenes {
+    read_spef -corner $scene $out/6_2_route.spef
+  }
+  set channel [open $report a]
+  puts $channel "\n[expr {[llength $slew_swaps] / 2}] Vt swaps for slew taken back, since a scene's worst slack fell"
+  close $channel
+  set slew_swaps {}
+}
+set slew_swaps [expr {[llength $slew_swaps] / 2}]
+report_slack $report "After $slew_swaps Vt swaps for slew ([llength [slew_violators SS]] pins over the limit at SS, $slew_before before)"
 
 # The Vt swaps alone keep every wire, so their database is written first
 # and stands unless a rerouting ECO below completes. In this session the

@@ -199,6 +199,19 @@ proc load_flat_design {corner mode {port_budgets 1}} {
       set_false_path -hold -from $core -to $link
       set_false_path -hold -from $link -to $core
     }
+  } else {
+    # In the shift mode one scan clock drives both of a partition's trees,
+    # and the partition's shift constraints take the hold check off the
+    # first stage of each pointer synchronizer, whose D input is a
+    # functional crossing (constraints/uwt_port.shift.sdc). The same
+    # exception is set on those pins of every partition. Before it, the
+    # flat shift analysis of route_top_6 found its worst hold there
+    # (-392.9 ps at SS, u_port_4 completion_fifo.write_pointer_sync).
+    set first_stages [get_pins -hierarchical *_pointer_sync.first_stage*/D]
+    if {[llength $first_stages] == 0} {
+      error "no pointer synchronizer first stages found for the shift mode's hold exception"
+    }
+    set_false_path -hold -to $first_stages
   }
 }
 
