@@ -57,13 +57,13 @@ Review of the plan
      - serious
      - The spine buffer sits beside each partition, the bank registers its grant, and the granted request enters the bank input register in the next cycle. The answer is in the result register at t + 11 with the merge head bypass and t + 12 without, and no stage may grow.
      - ``test=latency``, ``runs/place_first.rst``, flat timing
-     - ``test=latency`` passes (slowest write at ``lnk_out`` after 15,990 ps, t + 16 against t + 20). Open in timing: the top's second placement (run place_top_4) meets setup with estimated wires (+2.4 ps), where the first missed by 71 ps on global routes from a partition's ``req_bank`` pins through the spine buffer's bid logic. After the clock tree the top misses by 260 ps, led by a far partition's ready output into a clock gate of the fabric stage and by the top's link port constraints (``runs/top_clock_trunk.rst``). The top is not routed, so flat timing has not run on routed data.
+     - ``test=latency`` passes (slowest write at ``lnk_out`` after 15,990 ps, t + 16 against t + 20). Open in timing: the top's second placement (run place_top_4) meets setup with estimated wires (+2.4 ps), where the first missed by 71 ps on global routes from a partition's ``req_bank`` pins through the spine buffer's bid logic. After the clock tree the top misses by 260 ps, led by a far partition's ready output into a clock gate of the fabric stage and by the top's link port constraints (``runs/top_clock_trunk.rst``). Routed on the partition of route_port_7, the top misses setup by 25.6 ps at SS in sign-off on partition 0's ``req_bank[1]`` into the spine buffer's bid logic, where the spine register's clock arrives about 190 ps before the partition's registers'; flat timing of the routed levels misses by 188.7 ps on the way back, from the fabric stage into a partition's ``fab_pl0_ready`` input (runs final_top_4 and signoff_top_3, ``runs/top_route_s10.rst``).
    * - R7
      - The macro's 50 ps input hold and 8 ps of uncertainty at FF, against about 35 ps from its launching flops on 1,280 inputs, plus the partitions' boundary hold, needed 321 to 548 µm² of hold cells at the top against about 290 µm².
      - serious
      - The macro clock pins take the clock about 40 ps ahead of the bank registers, and delay cells are allowed for the rest. The partition's minimum input and output delays cover the 80 ps of skew between levels, so boundary hold is repaired inside the partition.
      - hold report per level, flat timing at FF
-     - Open. The routed partition's hold buffers take 7.64% of its cell area against 8%, and it still misses hold by 15.7 ps at FF on 107 endpoints (``runs/port_route.rst``). At the top, each macro's clock pins get a buffer of their own on the net one stage ahead of their bank's ungated registers; sign-off's rtl and equiv checks found an earlier version of that join on the banks' gated clocks, which is fixed (``runs/top_clock_trunk.rst``). After the top's clock tree and repair, hold is met within 2 ps at SS and FF with 7.93% of the top's cell area in hold buffers, on estimated wires; the top is not routed.
+     - Open. The routed partition's hold buffers take 7.64% of its cell area against 8%, and it still misses hold by 15.7 ps at FF on 107 endpoints (``runs/port_route.rst``). At the top, each macro's clock pins get a buffer of their own on the net one stage ahead of their bank's ungated registers; sign-off's rtl and equiv checks found an earlier version of that join on the banks' gated clocks, which is fixed (``runs/top_clock_trunk.rst``). After the top's clock tree and repair, hold is met within 2 ps at SS and FF with 7.93% of the top's cell area in hold buffers, on estimated wires (run cts_top_7). Routed on the partition of route_port_7, the top's hold buffers take 4.35% of its cell area; it misses hold by 24.5 / 6.6 / 11.6 ps at SS / TT / FF in sign-off, on scan inputs fed straight from registers across clock skew, and no macro input is among the misses; flat timing at FF misses by the same 11.6 ps (runs final_top_4 and signoff_top_3, ``runs/top_route_s10.rst``).
    * - R8
      - Setting ``MERGE_DEPTH`` to reach 23,000 cells was taken to be logic added for size.
      - serious as raised
@@ -152,8 +152,8 @@ Work after the first review changed the architecture, and the plan was reviewed 
      - Partition 0 sends ``lnk_out_data`` 500 ps before the next edge, counted from the mean arrival of its link flops, 235 to 293 ps after its ``lnk_clk`` pin. The top sees only that pin, counts the same 500 ps from it, and reads the output 240.6 ps late after its clock tree. On the link inputs the top's view puts hold buffers that the partition's own budget does not ask for.
      - serious
      - The partition counts both input bounds from its link flops, as the specification does, and the latest output from its pin with 90 ps left for the top's clock wire and port buffer; the top, which counts the earliest input from its port, puts the hold delay between its fixed port buffers and the partition's pins (``doc/plan.rst``, "Link budgets between the levels"). Both levels' clock trees are LVT. An earlier step, which took the tighter of the two counts for each bound, left a link input little more than 100 ps of window at SS and missed setup by 164.4 ps (run route_port_3). With the change the partition's link side meets setup and hold at every corner (run route_port_5), and the top's clock tree stage meets setup on the link inputs with the hold delay in place (run cts_top_7).
-     - ``runs/link_window.rst`` (runs route_port_3, route_port_4, cts_top_6), ``runs/link_budget_levels.rst`` (runs route_port_5, cts_top_7), ``runs/top_route.rst`` (runs route_top_5, final_top_1)
-     - Open again. The routed top met the link inputs with the partition's views, but flat timing missed setup on them by up to 249.9 ps at SS: with the partitions' registers in view the top's SDC counted the inputs from the link flops' mean arrival, so the hold delay that the top put in for its own count (about 220 ps at SS) cost the partition its window. Both levels now count the link budgets from the clock's edge at their pin, and the hold delay sits inside the partition (see the changes below). On that budget the partition meets setup (+4.8 ps at SS) and hold (+1.5 ps at FF) in sign-off after an ECO by Vt swaps (runs route_port_7 and signoff_port_3, ``runs/port_route_s9.rst``); the top and flat timing have not run on it yet.
+     - ``runs/link_window.rst`` (runs route_port_3, route_port_4, cts_top_6), ``runs/link_budget_levels.rst`` (runs route_port_5, cts_top_7), ``runs/top_route.rst`` (runs route_top_5, final_top_1), ``runs/top_route_s10.rst`` (runs final_top_4, signoff_top_3, flat timing)
+     - Open again. The routed top met the link inputs with the partition's views, but flat timing missed setup on them by up to 249.9 ps at SS: with the partitions' registers in view the top's SDC counted the inputs from the link flops' mean arrival, so the hold delay that the top put in for its own count (about 220 ps at SS) cost the partition its window. Both levels now count the link budgets from the clock's edge at their pin, and the hold delay sits inside the partition (see the changes below). On that budget the partition meets setup (+4.8 ps at SS) and hold (+1.5 ps at FF) in sign-off after an ECO by Vt swaps (runs route_port_7 and signoff_port_3, ``runs/port_route_s9.rst``). The top routed on it meets the link inputs with the partition's views by about 16 ps at SS (run final_top_4), but flat timing misses them by up to 15.5 ps at SS (``lnk_snp_data_7[2]`` into partition 7's ``snoop_input``), where the partition's hold chain of eight buffers takes about 560 ps and its link flops see the clock 189.7 ps after the port (``runs/top_route_s10.rst``).
    * - L8
      - The plan put partition 3's pin 330 ps from the clock port and the partition's own tree at 250 ps. The trunk of our own reaches that pin after about 420 ps at SS, and the routed partition's tree takes 327 to 373 ps, so its flops see the clock after about 780 to 830 ps against 600 ps.
      - serious
@@ -207,5 +207,5 @@ Each change was reviewed by the same method as the plan, by working a case throu
    * - Link budgets from the pin
      - Port 1's PHY changes ``lnk_srsp_ready_1`` 550 ps after its clock edge at the die edge at the latest and at the edge at the earliest. The clock reaches the partition's ``lnk_clk`` pin about 40 ps later and its link flops about 220 ps after that at SS. The top's port buffer and wire take about 40 ps, so the input reaches the partition's pin between 0 and 550 ps after the pin's edge. The partition puts its hold delay (about 130 ps at FF, 250 ps at SS) on the branch to the flops, and at SS the latest input then reaches a flop about 550 + 250 + 250 = 1,050 ps after the pin's edge, against 999.7 + 220 - 30 - 26 = 1,164 ps. Counted in a flat session, the top's SDC now names the port's clock edge, so it counts the same way.
      - No fault found. About 110 ps of setup slack remains on the longest link input branch at SS in this case.
-     - the partition's runs ``runs/port_route_s8.rst`` and ``runs/port_route_s9.rst`` (route_port_7, signoff_port_3: link inputs and outputs meet setup and hold at every corner); flat timing has not run on it yet
+     - the partition's runs ``runs/port_route_s8.rst`` and ``runs/port_route_s9.rst`` (route_port_7, signoff_port_3: link inputs and outputs meet setup and hold at every corner); flat timing on final_top_4 (``runs/top_route_s10.rst``), which misses the link inputs by up to 15.5 ps at SS
      - Partly covered.

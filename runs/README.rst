@@ -493,3 +493,58 @@ DRC and routing do not exist yet at this stage.
      - 4 after six passes
      - n/a
      - top_route_s9.rst
+   * - final_top_3
+     - 5023456 (flow of a67e9f9 for the ECO)
+     - uwt_top
+     - ECO on route_top_6 by 87 Vt swaps (wires as routed), fill, GDS, views, reports, own checks, flat timing
+     - -63.3 extracted before the ECO; -25.6 after it (SS, report); flat -188.7
+     - -52.2 (SS)
+     - SS -24.5, TT -6.6, FF -11.6 ps; shift FF -5.7 ps (outputs counted from the port's edge); buffers 4.35% of area
+     - n/a
+     - see signoff_top_2
+     - 11,712
+     - top_route_s10.rst
+   * - signoff_top_2
+     - 5023456
+     - uwt_top
+     - full sign-off of final_top_3 (signoff 1.6d, ``--record``): SIGNOFF FAIL, 13 checks passing; routing, DRC, LVS and macros failed only on pending rows that no longer fail, sdc on the shift outputs' budget
+     - -25.6 (SS)
+     - 3 endpoints
+     - SS -24.5, TT -6.6, FF -11.6 ps
+     - n/a
+     - no routing violation, short, open or DRC fault beyond a stock block's
+     - 11,712
+     - top_route_s10.rst
+   * - top_eco_slew
+     - trial (eco.tcl before e4fe5d9)
+     - uwt_top
+     - ECO trial on a copy of route_top_6 with a slew pass judged in the session; its session read -850.9 ps, a fresh session on its database -25.6 ps
+     - -25.6 (SS, fresh report)
+     - -52.2 (SS)
+     - as final_top_3
+     - n/a
+     - 81 pins over the slew limit at SS
+     - n/a
+     - top_route_s10.rst
+   * - final_top_4
+     - e4fe5d9
+     - uwt_top
+     - ECO on route_top_6 by 145 Vt swaps with the slew pass, fill, GDS, views, reports, own checks, flat timing
+     - -25.6 (SS, report); flat -188.7
+     - -52.2 (SS)
+     - SS -24.5, TT -6.6, FF -11.6 ps; shift output hold -299.7 ps at SS (outputs counted from the mean arrival); buffers 4.35% of area
+     - n/a
+     - see signoff_top_3
+     - 11,712
+     - top_route_s10.rst
+   * - signoff_top_3
+     - e4fe5d9
+     - uwt_top
+     - full sign-off of final_top_4 (signoff 1.6d, ``--record``): SIGNOFF FAIL, 14 checks passing, sdc now among them; routing, DRC, LVS and macros failed only on pending rows that no longer fail, slack on the misses below
+     - -25.6 (SS)
+     - 3 endpoints
+     - SS -24.5, TT -6.6, FF -11.6 ps; shift output hold -297.8 / -230.5 / -192.6 ps
+     - n/a
+     - no routing violation, short, open or DRC fault beyond a stock block's
+     - 11,712
+     - top_route_s10.rst
