@@ -99,6 +99,8 @@ Reports of final_top_4
 The shift mode's hold misses are the partitions' outputs to the ports, counted from the mean clock arrival of the top's registers (652.8 ps at SS): the partitions' link outputs leave their pins about 430 ps after the clock's edge at the top's port.
 In final_top_3, with the outputs counted from the clock's edge, shift hold read +11.9 / +10.8 / -5.7 ps.
 
+The layout picture ``runs/uwt_top_route.png`` is drawn from final_top_4's DEF (outline and M3 to M7, by ``make runs/uwt_top_route.png``).
+
 Own checks on final_top_4
 -------------------------
 
@@ -116,7 +118,7 @@ Sign-off of final_top_4 (signoff_top_3)
 - clocks: the core_clk port skew passes at every corner; the clock slew at TT reads 79.05 ps against 60 ps on 59 pins.
 - open as before: bench, coverage, gatesim, power, IR drop, size, levels and goals; mutants pass (27 of 30, 20 of 20 in control logic).
 
-SIGNOFF_ONLY
+After the pending rows were updated, ``signoff run signoff/uwt_top.toml -j 8 --only slack,macros,electrical,clocks`` with its own ``--out`` on the same layout (commit 9d0ed73) gave macros PASS, slack OPEN (34 of 45 items, every miss under a pending row) and electrical OPEN; its clocks check had not ended when the session's work was landed, and its result is not recorded.
 
 Flat timing and clock targets
 -----------------------------

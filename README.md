@@ -7,6 +7,8 @@ Each port is a hardened partition (`uwt_port`, eight copies), and the top (`uwt_
 
 ![routed partition](runs/uwt_port_route.png)
 
+![routed top](runs/uwt_top_route.png)
+
 **Status: not signed off.** This is the first full pass, still open.
 The partition is taken to GDS and its hand-off views, and its latest `signoff` run ends SIGNOFF OPEN with 20 checks passing: setup, hold, LVS, DRC, clocks and mutants pass, and it is open only on the workload's write rate (bench, gate-level runs, and with them coverage, power and IR drop) and one M3 spacing violation (runs route_port_7 and signoff_port_3, `runs/port_route_s9.rst`).
 The top is routed on the partition of route_port_7 in six detailed routing passes, its ECO keeps every wire and swaps 145 cells between Vt flavours, and it is taken through fill, GDS and its views (runs route_top_6 and final_top_4, `runs/top_route_s9.rst`, `runs/top_route_s10.rst`).
