@@ -118,7 +118,7 @@ Sign-off of final_top_4 (signoff_top_3)
 - clocks: the core_clk port skew passes at every corner; the clock slew at TT reads 79.05 ps against 60 ps on 59 pins.
 - open as before: bench, coverage, gatesim, power, IR drop, size, levels and goals; mutants pass (27 of 30, 20 of 20 in control logic).
 
-After the pending rows were updated, ``signoff run signoff/uwt_top.toml -j 8 --only slack,macros,electrical,clocks`` with its own ``--out`` on the same layout (commit 9d0ed73) gave macros PASS, slack OPEN (34 of 45 items, every miss under a pending row) and electrical OPEN; its clocks check had not ended when the session's work was landed, and its result is not recorded.
+After the pending rows were updated, ``signoff run signoff/uwt_top.toml -j 8 --only slack,macros,electrical,clocks`` with its own ``--out`` on the same layout (commit 9d0ed73) gave SIGNOFF PARTIAL: macros PASS, slack OPEN (34 of 45 items, every miss under a pending row), electrical OPEN and clocks OPEN (8 of 10 items, the clock slew at TT under its row), so every miss of these checks stands in ``signoff/pending``.
 
 Flat timing and clock targets
 -----------------------------
