@@ -138,11 +138,13 @@ proc missed_paths {side {below 0.0}} {
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 200 \
                       -endpoint_path_count 1 -slack_max [sta::time_sta_ui $below]] {
     set cells {}
+    # Cells are named as the database names them. The timing path's names
+    # lack the database's escapes (config_rsp_msg[59]$_DFF_P_ against
+    # config_rsp_msg\[59\]$_DFF_P_), so a lookup by them found no cell with
+    # brackets in its name (run final_top_4).
     foreach pin [[$path_end path] pins] {
-      set pin_name [get_full_name $pin]
-      set slash [string last / $pin_name]
-      if {$slash > 0} {
-        lappend cells [string range $pin_name 0 [expr {$slash - 1}]]
+      if {[string first / [get_full_name $pin]] > 0} {
+        lappend cells [[sta::sta_to_db_inst [$pin instance]] getName]
       }
     }
     lappend misses [list [get_full_name [$path_end pin]] [lsort -unique $cells]]
@@ -393,10 +395,12 @@ foreach pin [slew_violators SS] {
   if {$slash < 0} {
     continue
   }
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
+  # The report's pin names lack the database's escapes (see missed_paths).
+  set sta_pin [get_pins -quiet $pin]
+  if {[llength $sta_pin] != 1 || [$sta_pin instance] eq "NULL"} {
     continue
   }
+  set inst [sta::sta_to_db_inst [$sta_pin instance]]
   set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
@@ -520,10 +524,12 @@ foreach scene $scenes {
 }
 
 # Rerouting ECO
-# Only where misses remain and the level allows it. At the top a detailed
-# routing pass takes over half an hour, so its misses stay for the next
-# route.
-set eco_reroute [expr {min([worst_slack max], [worst_slack min]) < 0.0 && [dict get {uwt_port 1 uwt_top 0} $level]}]
+# Only where misses remain. At the top it also mends what the Vt swaps
+# cannot: the hold of scan inputs fed straight from registers, nets over the
+# slew limit whose drivers need a larger cell, and the clock pins' slew
+# (run final_top_4). Its detailed route works only on the nets around the
+# changed cells.
+set eco_reroute [expr {min([worst_slack max], [worst_slack min]) < 0.0}]
 if {!$eco_reroute} {
   set channel [open $report a]
   puts $channel "\nVt swaps only, wires as routed"
@@ -624,6 +630,60 @@ foreach bterm [expr {$eco_port_buffers ? [$block getBTerms] : {}}] {
 utl::info FLW 182 "$port_buffers port buffers inserted"
 legalize_changed
 
+# Clock pin slew
+# Sign-off holds clock pins to 60 ps at TT, and 59 of the top's read up to
+# 79 ps there on leaf nets of 9 to 21 sinks (run signoff_top_3). We judge
+# them at SS on the wires before fill, which read lower than sign-off's,
+# so every pin over 55 ps counts. Its leaf driver goes one size up, or two
+# where a pin reads over 65 ps. Trunk and partition pin buffers keep the
+# sizes that the balance chose.
+set clock_pin_slew 55.0
+set clock_ladder {BUFx4 BUFx8 BUFx12 BUFx16f}
+set clock_nets [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {[string is double -strict $slew] && $slew > $clock_pin_slew} {
+      set name [$net getName]
+      if {![dict exists $clock_nets $name] || [dict get $clock_nets $name] < $slew} {
+        dict set clock_nets $name $slew
+      }
+    }
+  }
+}
+set clock_resized 0
+dict for {name slew} $clock_nets {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour]
+      || [string match {clock_trunk*} [$inst getName]] || [string match {clock_pin*} [$inst getName]]} {
+    continue
+  }
+  set step [expr {$slew > $clock_pin_slew + 10.0 ? 2 : 1}]
+  set index [lsearch -exact $clock_ladder $size]
+  if {$index < 0} {
+    continue
+  }
+  set index [expr {min($index + $step, [llength $clock_ladder] - 1)}]
+  set larger [$db findMaster [lindex $clock_ladder $index]_ASAP7_75t_$flavour]
+  if {$larger ne "NULL" && $larger ne [$inst getMaster]} {
+    $inst swapMaster $larger
+    incr clock_resized
+  }
+}
+utl::info FLW 185 "[dict size $clock_nets] clock nets with a pin over $clock_pin_slew ps at SS, $clock_resized drivers resized"
+
 # Wire estimates
 # The repair works on the extracted parasitics, so that it sees the misses
 # that the reports show, and on placement estimates for the nets that it
@@ -639,7 +699,9 @@ report_slack $report "Before the repair"
 
 # Repair
 # Hold buffers go in with 5 ps to spare and no setup path may get worse.
-repair_design
+# The slew repair keeps 10% from the limit, since new and moved cells are
+# judged on estimated wires until the extraction below.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -setup_margin 0
 
@@ -757,7 +819,7 @@ if {[file exists $out/reports/6_3_eco_drc.rpt]} {
   close $channel
 }
 set channel [open $report a]
-puts $channel "\n$port_buffers port buffers, $changed cells changed, [dict size $touched] nets routed again"
+puts $channel "\n$port_buffers port buffers, $clock_resized clock drivers resized, $changed cells changed, [dict size $touched] nets routed again"
 puts $channel "detailed route run time $route_seconds s, $violations DRC violations left"
 close $channel
 foreach scene $scenes {

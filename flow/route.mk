@@ -49,5 +49,9 @@ build/%/6_3_eco.md5: build/%/6_2_route.odb flow/eco.tcl flow/%.tcl \
 # The top's ECO is timed against the routed partition.
 build/uwt_top/6_3_eco.md5: $(PARTITION_VIEWS)
 
+# The stage writes its Vt swaps' database before the rerouting step, so a
+# run that is stopped there would otherwise leave a target that make takes
+# as current (run final_top_5).
 build/%/6_3_eco.odb: build/%/6_3_eco.md5
-	LEVEL=$* $(OPENROAD_ROUTE_RUN) -log build/$*/logs/6_3_eco.log flow/eco.tcl
+	rm -f $@
+	LEVEL=$* $(OPENROAD_ROUTE_RUN) -log build/$*/logs/6_3_eco.log flow/eco.tcl || { rm -f $@; exit 1; }
