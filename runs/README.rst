@@ -548,3 +548,36 @@ DRC and routing do not exist yet at this stage.
      - no routing violation, short, open or DRC fault beyond a stock block's
      - 11,712
      - top_route_s10.rst
+   * - final_top_5
+     - 77a4bc4
+     - uwt_top
+     - ECO on route_top_6 by 156 Vt swaps (cells looked up by their database names); its rerouting step stopped in detailed route with DRT-1231, so the Vt swaps' database stands; fill, GDS, views, reports, own checks, flat timing
+     - -23.6 (SS, report); flat -177.1
+     - -55.7 (SS)
+     - SS -9.5, TT +0.1, FF -11.6 ps; shift output hold -297.8 ps at SS; buffers 4.35% of area
+     - n/a
+     - see signoff_top_3 (wires as routed)
+     - 11,712
+     - top_eco_s11.rst
+   * - signoff_top_4
+     - 77a4bc4
+     - uwt_top
+     - full sign-off of final_top_5 (signoff 1.6d, ``--record``), cut off by the machine's shutdown after rtl: 12 checks passing up to there, slack failing on the misses below, drc, clocks, routing, sdc and the record not read
+     - -22.3 (SS), output scan_out[35] -23.6
+     - 2 endpoints
+     - SS -9.5, FF -11.6 ps; shift output hold -297.8 / -230.5 / -192.6 ps
+     - n/a
+     - not read
+     - 11,712
+     - top_eco_s11.rst
+   * - leaf_balance
+     - trial (flow of 77a4bc4)
+     - uwt_top
+     - 726 delay buffers on 637 early leaf nets of core_clk on a copy of route_top_6; its detailed route stopped with DRT-1231
+     - -73.5 (SS, estimated for changed nets)
+     - n/a
+     - hold TNS ten times that of route_top_6
+     - n/a
+     - n/a
+     - n/a
+     - top_eco_s11.rst
