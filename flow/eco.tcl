@@ -527,9 +527,11 @@ foreach scene $scenes {
 # Only where misses remain. At the top it also mends what the Vt swaps
 # cannot: the hold of scan inputs fed straight from registers, nets over the
 # slew limit whose drivers need a larger cell, and the clock pins' slew
-# (run final_top_4). Its detailed route works only on the nets around the
-# changed cells.
-set eco_reroute [expr {min([worst_slack max], [worst_slack min]) < 0.0}]
+# (run final_top_4). Its detailed route works on the nets around the
+# changed cells, or at a level that asks for it on every net.
+# A trial may ask for the step where nothing misses (eco_force_reroute).
+set eco_reroute [expr {min([worst_slack max], [worst_slack min]) < 0.0
+                       || ([info exists eco_force_reroute] && $eco_force_reroute)}]
 if {!$eco_reroute} {
   set channel [open $report a]
   puts $channel "\nVt swaps only, wires as routed"
@@ -719,6 +721,21 @@ foreach inst [$block getInsts] {
 }
 set changed [llength $changed_insts]
 
+# Wires to route again
+# A level that sets eco_full_reroute routes every signal net again, as its
+# route stage does (flow/uwt_top.tcl gives the reason). Elsewhere the nets of
+# the changed cells and of their neighbours go.
+if {![info exists eco_full_reroute]} {
+  set eco_full_reroute 0
+}
+if {$eco_full_reroute} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
 # Neighbours of changed cells
 # Their nets are routed again too. With only the changed cells' nets
 # destroyed, the router stopped in its third pass with DRT-1231 (no access
@@ -726,7 +743,7 @@ set changed [llength $changed_insts]
 set reach [expr {$dbu / 2}]
 set bin_size [expr {5 * $dbu}]
 set bins [dict create]
-foreach inst [$block getInsts] {
+foreach inst [expr {$eco_full_reroute ? {} : [$block getInsts]}] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
@@ -734,7 +751,7 @@ foreach inst [$block getInsts] {
   dict lappend bins "[expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]" $inst
 }
 set neighbours {}
-foreach inst $changed_insts {
+foreach inst [expr {$eco_full_reroute ? {} : $changed_insts}] {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
   set y0 [expr {[$box yMin] - $reach}]
@@ -779,12 +796,19 @@ utl::info FLW 180 "ECO changed $changed cells, [dict size $touched] nets to rout
 # A global route of every net gives the guides for the nets without wires.
 # Incremental global routing on the routed database stopped the repair with
 # GRT-0703, since it holds no global routes of the untouched nets.
-global_route -allow_congestion -congestion_report_file $out/reports/6_3_eco_congestion.rpt
+set eco_route_options {}
+if {$eco_full_reroute && [info exists route_congestion_iterations]} {
+  lappend eco_route_options -congestion_iterations $route_congestion_iterations
+}
+global_route -allow_congestion -congestion_report_file $out/reports/6_3_eco_congestion.rpt {*}$eco_route_options
 
 # Detailed route
 # The touched nets are routed, and the later passes also work on the
 # violations left by the main route.
 set eco_route_iterations [dict get {uwt_port 6 uwt_top 3} $level]
+if {$eco_full_reroute && [info exists route_end_iteration]} {
+  set eco_route_iterations $route_end_iteration
+}
 set stage_start [clock seconds]
 # Twice the router stopped in its third pass with DRT-1231 on two scan
 # inputs beside changed cells (runs/port_eco.rst). The Vt swaps' database

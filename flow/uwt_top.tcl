@@ -127,3 +127,12 @@ set route_again_after_repair 1
 # of them end-of-line rules on M2 in the crossbar between the bank pairs
 # (run route_top_5). The router now runs six passes.
 set route_end_iteration 5
+
+# Rerouting ECO
+# With the wires of the changed cells and of their neighbours destroyed, the
+# ECO's detailed route left 28,175 and then 1,968 violations in its first two
+# passes and stopped in its third with DRT-1231, a scan enable pin of a
+# neighbour without access point (run final_top_5), as rerouting ECOs had at
+# the partition. The route stage never stopped so on a design without wires,
+# so the ECO destroys every signal wire and routes as this stage does.
+set eco_full_reroute 1
