@@ -53,15 +53,26 @@ file delete $report
 report_slack $report "Before the ECO, extracted"
 
 # Vt swaps
+# The passes below run on the routed wires, and at a level whose rerouting
+# step routes every net, once more on the new wires (see the end of this
+# script). vt_db and vt_spef are the database and its extracted wires,
+# vt_output the database written.
+set vt_db $out/6_2_route.odb
+set vt_spef $out/6_2_route.spef
+set vt_output $out/6_3_eco.odb
+set vt_start_router 1
+set vt_passes {
 # A swap between Vt flavours of one cell keeps its footprint and pins, so
 # the routed wires stay as they are and no routing follows. Setup is
 # repaired this way first. The global route only starts the router, because
 # a repair without it crashed in the router's net callback (second ECO of
 # the partition).
-global_route -allow_congestion
+if {$vt_start_router} {
+  global_route -allow_congestion
+}
 estimate_parasitics -placement
 foreach scene $scenes {
-  read_spef -corner $scene $out/6_2_route.spef
+  read_spef -corner $scene $vt_spef
 }
 read_constraints constraints/$level.func.sdc
 
@@ -103,7 +114,7 @@ foreach inst [$block getInsts] {
 # The resizer puts placement estimates on the nets that it touches, so the
 # extracted wires are read again before the passes below.
 foreach scene $scenes {
-  read_spef -corner $scene $out/6_2_route.spef
+  read_spef -corner $scene $vt_spef
 }
 report_slack $report "After $vt_swaps Vt swaps for setup ($reverted swaps to other cells taken back)"
 
@@ -384,7 +395,7 @@ proc scene_slacks {} {
 # The earlier passes' swaps left placement estimates on their nets, so the
 # extracted wires are read again first.
 foreach scene $scenes {
-  read_spef -corner $scene $out/6_2_route.spef
+  read_spef -corner $scene $vt_spef
 }
 set slew_before [llength [slew_violators SS]]
 set slacks_before [scene_slacks]
@@ -446,7 +457,7 @@ foreach entry $judged {
   $inst swapMaster [$db findMaster $base[dict get {R L L SL} $flavour]]
 }
 foreach scene $scenes {
-  read_spef -corner $scene $out/6_2_route.spef
+  read_spef -corner $scene $vt_spef
 }
 set taken_back 0
 foreach entry $judged {
@@ -460,7 +471,7 @@ foreach entry $judged {
   }
 }
 foreach scene $scenes {
-  read_spef -corner $scene $out/6_2_route.spef
+  read_spef -corner $scene $vt_spef
 }
 set channel [open $report a]
 puts $channel "\n[llength $judged] drivers of nets over the slew limit swapped for a trial, $taken_back taken back on the extracted wires"
@@ -478,7 +489,7 @@ if {$worse} {
     $inst swapMaster [$db findMaster $was]
   }
   foreach scene $scenes {
-    read_spef -corner $scene $out/6_2_route.spef
+    read_spef -corner $scene $vt_spef
   }
   set channel [open $report a]
   puts $channel "\n[expr {[llength $slew_swaps] / 2}] Vt swaps for slew taken back, since a scene's worst slack fell"
@@ -502,7 +513,7 @@ foreach inst [$block getInsts] {
   }
 }
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $out/6_2_route.odb
+odb::read_db $routed $vt_db
 set routed_block [[$routed getChip] getBlock]
 foreach {name master} $swaps {
   set inst [$routed_block findInst $name]
@@ -514,7 +525,7 @@ foreach {name master} $swaps {
     }
   }
 }
-odb::write_db $routed $out/6_3_eco.odb
+odb::write_db $routed $vt_output
 set channel [open $report a]
 puts $channel "\n[expr {[llength $swaps] / 2}] cells swapped on the routed database"
 close $channel
@@ -522,6 +533,8 @@ foreach scene $scenes {
   report_checks -path_delay max -scenes $scene -group_path_count 1 -digits 1 >> $report
   report_checks -path_delay min -scenes $scene -group_path_count 1 -digits 1 >> $report
 }
+}
+eval $vt_passes
 
 # Rerouting ECO
 # Only where misses remain. At the top it also mends what the Vt swaps
@@ -825,7 +838,7 @@ set failed [catch {check_placement -verbose -report_file_name $out/reports/6_3_c
 if {$failed || ([string is integer -strict $message] && $message > 0)} {
   utl::error FLW 181 "check_placement: $message"
 }
-write_db $out/6_3_eco.odb
+write_db $out/6_3_eco_route.odb
 
 # Timing on extracted wires
 define_process_corner -ext_model_index 0 X
@@ -850,3 +863,17 @@ foreach scene $scenes {
   report_checks -path_delay max -scenes $scene -group_path_count 1 -digits 1 >> $report
   report_checks -path_delay min -scenes $scene -group_path_count 1 -digits 1 >> $report
 }
+
+# Vt swaps on the new wires
+# A new route moves slack: on the partition, a route of every net again
+# turned +5.1 ps of setup at SS into -17.4 ps on one path (trial
+# port_full_reroute). The Vt passes therefore run once more, on the new
+# wires, and keep them; their database is the stage's.
+set channel [open $report a]
+puts $channel "\nVt swaps on the new wires"
+close $channel
+set vt_db $out/6_3_eco_route.odb
+set vt_spef $out/6_3_eco.spef
+set vt_output $out/6_3_eco.odb
+set vt_start_router 0
+eval $vt_passes
