@@ -581,3 +581,36 @@ DRC and routing do not exist yet at this stage.
      - n/a
      - n/a
      - top_eco_s11.rst
+   * - route_port_8
+     - 9ff8df4
+     - uwt_port
+     - rebuild from an empty build folder to the views; the same figures as route_port_7 and the same ECO database
+     - -44.0 extracted, +5.1 after the ECO (SS)
+     - -3,715.4 before the ECO
+     - SS +30.2, FF +1.8 ps
+     - 0
+     - 2
+     - as route_port_7
+     - top_rebuild_s12.rst
+   * - route_top_7
+     - 9ff8df4
+     - uwt_top
+     - place_top_9 (same as place_top_8), cts_top_9 (not the same as cts_top_8, cause not found), global and detailed route (six passes)
+     - -100.5 GRT after repair, -90.6 extracted (SS)
+     - -7,098.3 extracted (SS)
+     - SS -8.7, FF -15.2 ps extracted
+     - 0
+     - 4 after six passes
+     - 11,935 after the tree
+     - top_rebuild_s12.rst
+   * - final_top_6
+     - 2bd2faf
+     - uwt_top
+     - ECO on route_top_7: Vt passes, clock drivers, repair, route of every net, Vt passes on the new wires; fill, GDS, views, reports; sign-off --only slack, electrical, clocks (signoff_only_s12)
+     - -35.9 (SS, report and sign-off)
+     - -2,499.0 (SS)
+     - SS +3.1, TT +8.2, FF -3.0 ps; shift output hold -293.6 ps
+     - n/a
+     - 0 after the ECO's route
+     - n/a
+     - top_rebuild_s12.rst

@@ -86,3 +86,46 @@ The trial port_full_reroute forced that step on the routed partition, where noth
 The route took 3,177 s beside other runs and ended as clean as the route stage's (2 violations), but the new wires moved setup by 22.5 ps on one path (``completion_fifo.g_word[5].stored[9]`` into ``completion_fifo.output_data[9]``).
 Since commit 2bd2faf the Vt passes therefore run once more after a completed rerouting step, on the new wires, which they keep.
 The trial port_second_pass ran those passes on the trial's database: 11 swaps for setup, 6 more cell by cell and 7 for hold gave +5.2 ps of setup and +31.1 / +15.7 / +2.5 ps of hold at SS / TT / FF.
+
+Detailed route and ECO of the top (final_top_6, commit 2bd2faf)
+---------------------------------------------------------------
+
+Run route_top_7's six passes took 3,776 s and left 4 violations (24,975, 3,196, 1,877, 33, 4, 4), with setup -90.6 ps (TNS -7,098.3 ps) and hold -8.7 / -15.2 ps at SS / FF on the extracted wires; the worst setup path runs between two decoder registers whose clocks arrive at 710.3 and 608.4 ps.
+The ECO then ran all its steps for the first time at the top:
+
+.. code-block:: text
+
+   scene     setup WNS    setup TNS     hold WNS     hold TNS
+   Before the ECO, extracted
+   SS            -90.6      -7098.3         -8.7        -15.8
+   FF            138.9          0.0        -15.2       -106.4
+   After the Vt passes (478 cells), 52 clock drivers resized, before the repair
+   SS            -36.5      -2379.2         -8.7        -17.6
+   FF            145.6          0.0        -16.1        -87.4
+   After the repair (231 cells) and a route of all 85,904 nets, extracted
+   SS            -51.6      -3553.8         -5.4         -8.1
+   FF            161.8          0.0         -3.0         -4.5
+   After the second Vt passes on the new wires (287 cells)
+   SS            -36.8      -2637.1          3.1          0.0
+   TT             91.0          0.0          8.2          0.0
+   FF            161.8          0.0         -3.0         -4.5
+
+The detailed route took 4,843 s at 8 threads and left no violation; the session peaked at about 37 GB.
+The new route cost 15.1 ps of setup against the repair's estimate, as on the partition, and the second passes took back 14.8 ps of it.
+The slew pass left 37 pins over the limit at SS (127 before it).
+Fill, GDS, views and reports followed (final_top_6); the reports read setup -35.9 ps at SS (TNS -2,499.0 ps) and hold +3.1 / +8.2 / -3.0 ps at SS / TT / FF in the functional mode, and -293.5 / -223.2 / -184.8 ps in the shift mode at the partitions' outputs.
+
+``signoff run signoff/uwt_top.toml -j 6 --only slack,electrical,clocks`` on final_top_6 (run signoff_only_s12) ended SIGNOFF FAIL:
+
+.. code-block:: text
+
+   slack       setup/func/SS -35.9 ps, fab_rsp_ready[7] into u_fabric.g_port[7].u_rsp.out_data_n[17],
+               150 of 29,811 endpoints; hold/func/FF and hold/shift/FF -3.0 ps, g_bank[4].request_index[2]
+               into g_bank[3].request_tag[23]/SI, 2 endpoints; shift output hold -293.6 / -228.0 / -192.3 ps
+               on 1,042 outputs; output_setup and hold at SS now pass (their pending rows fail as stale)
+   electrical  slew over 0.32 ns on 37 pins at SS, 22 at TT, 17 at FF (worst 0.456 ns on _097492_/Y)
+   clocks      clock slew 95.3 ps at TT against 60 ps on 78 of 12,776 register clock pins
+
+Against final_top_5, hold, slew and scan_out[35] improve and setup is worse, since this run's clock tree (cts_top_9) started 27 ps further behind.
+The pending rows still give final_top_5's figures: this run has had no full sign-off, and the rows move with the next one.
+The full run, the own checks, flat timing and the layout picture of final_top_6 were not run in this record.

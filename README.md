@@ -14,6 +14,7 @@ The partition is taken to GDS and its hand-off views, and its latest `signoff` r
 The top is routed on the partition of route_port_7 in six detailed routing passes, its ECO keeps every wire and swaps 156 cells between Vt flavours (its rerouting step, with hold buffers, larger drivers and new wires, stopped in detailed route with DRT-1231, so the Vt swaps stand), and it is taken through fill, GDS and its views (runs route_top_6 and final_top_5, `runs/top_route_s9.rst`, `runs/top_route_s10.rst`, `runs/top_eco_s11.rst`).
 Its latest full `signoff` run (signoff_top_3, on final_top_4) ends SIGNOFF FAIL: routing, DRC, LVS, the macro views and the core_clk port skew pass; the run on final_top_5 (signoff_top_4) was cut off after its rtl check, with the same checks passing up to there. The top misses setup by 22.3 ps at SS on the crossing from partition 0 into the spine, hold on scan inputs fed straight from registers across clock skew (-9.5 / -11.6 ps at SS / FF; TT now meets it), the shift mode's output hold by up to 297.8 ps at the partitions' outputs, the slew limit on 86 pins and the clock slew at TT on 59 clock pins, besides the workload's rate and the cell count.
 The RTL was frozen at commit 6a7cacd; commits 8d1f2d3 (the top's fabric stage) and bdf1ac4 (snoop slots handed out in turn) changed it after the freeze, for the reasons given in `doc/plan.rst` ("RTL freeze").
+A newer top run, final_top_6 (commit 2bd2faf, `runs/top_rebuild_s12.rst`), routes every net again in its ECO and meets hold but for -3.0 ps at FF, with 37 pins over the slew limit, but misses setup by 35.9 ps at SS on a clock tree that did not repeat the earlier one; it has had only a partial sign-off run, so the figures below stay those of final_top_5.
 Figures name their run in `runs/README.rst`: the partition's layout and sign-off (runs route_port_7, signoff_port_3) are on commit a67e9f9 with the RTL of bdf1ac4; the top's route (route_top_6) is on a67e9f9, its ECO, final stage, sign-off (final_top_5, signoff_top_4), own checks and flat timing on commit 77a4bc4 (signoff_top_3 on final_top_4 and commit e4fe5d9 for the checks that signoff_top_4 did not reach), and the top's mutants and gate-level runs in signoff_top_3 with the RTL of bdf1ac4.
 
 ## Targets and results
