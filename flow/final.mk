@@ -15,12 +15,30 @@ handoff: $(addprefix handoff-,$(LEVELS))
 $(addprefix final-,$(LEVELS)): final-%: build/%/6_final.odb
 $(addprefix gds-,$(LEVELS)): gds-%: build/%/6_final.gds
 
+# Late Vt pass of the top
+# The ECO's Vt passes once more on its database, with SLVT among the
+# flavours (flow/late_vt.tcl). From here on the top's sessions read the
+# SLVT Liberty too; the partition keeps the flow's two flavours.
+LATE_VT := RVT LVT SLVT
+VT_uwt_port := $(ASAP7_USE_VT)
+VT_uwt_top := $(LATE_VT)
+.PRECIOUS: build/uwt_top/6_4_vt.md5 build/uwt_top/6_4_vt.odb
+build/uwt_top/6_4_vt.md5: build/uwt_top/6_3_eco.odb flow/late_vt.tcl flow/eco.tcl flow/uwt_top.tcl \
+		constraints/uwt_top.func.sdc $(FINAL_SCRIPTS) $(PARTITION_VIEWS) FORCE
+	$(call stamp,late_vt $(LATE_VT))
+
+build/uwt_top/6_4_vt.odb: build/uwt_top/6_4_vt.md5
+	rm -f $@
+	LEVEL=uwt_top ASAP7_USE_VT="$(LATE_VT)" $(OPENROAD_ROUTE_RUN) -log build/uwt_top/logs/6_4_vt.log \
+		flow/late_vt.tcl || { rm -f $@; exit 1; }
+
 # Fill, netlist and parasitics
 build/%/6_final.md5: build/%/6_3_eco.odb flow/final.tcl flow/%.tcl $(FINAL_SCRIPTS) FORCE
-	$(call stamp,final)
+	$(call stamp,final $(VT_$*))
+build/uwt_top/6_final.md5: build/uwt_top/6_4_vt.odb
 
 build/%/6_final.odb: build/%/6_final.md5
-	LEVEL=$* $(OPENROAD_ROUTE_RUN) -log build/$*/logs/6_final.log flow/final.tcl
+	LEVEL=$* ASAP7_USE_VT="$(VT_$*)" $(OPENROAD_ROUTE_RUN) -log build/$*/logs/6_final.log flow/final.tcl
 
 # GDS
 # KLayout reads the DEF with LEF paths relative to the DEF's folder, so the
@@ -51,7 +69,8 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 # Timing reports, one corner and mode a session
 define report_rule
 build/$(1)/reports/7_$(2)_$(3).rpt: build/$(1)/6_final.odb flow/report.tcl constraints/$(1).$(2).sdc
-	LEVEL=$(1) CORNER=$(3) MODE=$(2) $(OPENROAD_RUN) -log build/$(1)/logs/7_$(2)_$(3).log flow/report.tcl
+	LEVEL=$(1) CORNER=$(3) MODE=$(2) ASAP7_USE_VT="$(VT_$(1))" $(OPENROAD_RUN) \
+		-log build/$(1)/logs/7_$(2)_$(3).log flow/report.tcl
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	$(eval $(call report_rule,$(level),$(mode),$(corner))))))
@@ -68,7 +87,8 @@ build/$(1)/views.md5: build/$(1)/6_final.odb flow/abstract.tcl constraints/$(1).
 
 build/$(1)/views/$(1)_%.lib: build/$(1)/views.md5
 	@mkdir -p build/$(1)/views
-	LEVEL=$(1) CORNER=$$* $(OPENROAD_RUN) -log build/$(1)/logs/7_views_$$*.log flow/abstract.tcl
+	LEVEL=$(1) CORNER=$$* ASAP7_USE_VT="$(VT_$(1))" $(OPENROAD_RUN) \
+		-log build/$(1)/logs/7_views_$$*.log flow/abstract.tcl
 
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_SS.lib
 
