@@ -11,15 +11,15 @@ uwt_port,setup_slack_ns,0.004754
 uwt_port,synth_cells,25081
 uwt_port,timed_endpoints,32631
 uwt_port,wire_length_um,176465
-uwt_top,cell_area_um2,11711.5
+uwt_top,cell_area_um2,11798.9
 uwt_top,core_area_um2,184459
 uwt_top,die_area_um2,186428
 uwt_top,excepted_endpoints,104
 uwt_top,exceptions,10
-uwt_top,hold_slack_ns,-0.297748
+uwt_top,hold_slack_ns,-0.293635
 uwt_top,max_delays_ns,1
 uwt_top,period_ns,1
-uwt_top,setup_slack_ns,-0.025577
+uwt_top,setup_slack_ns,-0.035916
 uwt_top,synth_cells,60948
 uwt_top,timed_endpoints,62908
-uwt_top,wire_length_um,1.60186e+06
+uwt_top,wire_length_um,1.60478e+06
