@@ -614,3 +614,47 @@ DRC and routing do not exist yet at this stage.
      - 0 after the ECO's route
      - n/a
      - top_rebuild_s12.rst
+   * - signoff_top_5
+     - 61cf2b0
+     - uwt_top
+     - full sign-off of final_top_6 (signoff 1.6d, ``--record``): 18 checks passing, slack failing (setup and four stale pending rows), levels open with no partition run on this GDS
+     - -35.9 (SS)
+     - 150 endpoints, -2,499 ps
+     - FF -3.0 ps (2 endpoints); shift output hold -293.6 / -228.0 / -192.3 ps
+     - n/a
+     - routing and DRC pass
+     - 11,799
+     - top_late_vt_s13.rst
+   * - final_top_7
+     - c97d190
+     - uwt_top
+     - late Vt pass with SLVT on final_top_6's ECO database (67 swaps for setup, 11 for slew, 78 SLVT cells), fill, GDS, views, reports, own checks, flat timing
+     - +5.8 (SS, report); flat -145.7
+     - 0 (SS)
+     - SS +3.1, TT +8.2, FF -3.0 ps; shift output hold -293.5 ps at SS; buffers 4.79% of area
+     - n/a
+     - wires of final_top_6
+     - 11,799
+     - top_late_vt_s13.rst
+   * - signoff_port_4
+     - c97d190
+     - uwt_port
+     - full sign-off of route_port_8 (signoff 1.6d, ``--record``): SIGNOFF OPEN, 20 checks passing, as signoff_port_3
+     - +4.8 (SS)
+     - 0
+     - FF +1.5 ps
+     - n/a
+     - 1 (M3 spacing)
+     - 5,300
+     - top_late_vt_s13.rst
+   * - signoff_top_6
+     - c97d190
+     - uwt_top
+     - full sign-off of final_top_7 (signoff 1.6d, ``--record``)
+     - +5.8 (SS); SIGNOFF FAIL only on four stale pending rows, slack open with them removed (signoff_only_s13)
+     - 0
+     - FF -3.0 ps (2 endpoints); shift output hold -293.6 ps
+     - n/a
+     - routing and DRC pass
+     - 11,799
+     - top_late_vt_s13.rst

@@ -19,7 +19,7 @@ uwt_top,exceptions,10
 uwt_top,hold_slack_ns,-0.293635
 uwt_top,max_delays_ns,1
 uwt_top,period_ns,1
-uwt_top,setup_slack_ns,-0.035916
+uwt_top,setup_slack_ns,0.005764
 uwt_top,synth_cells,60948
 uwt_top,timed_endpoints,62908
 uwt_top,wire_length_um,1.60478e+06

@@ -10,12 +10,11 @@ Each port is a hardened partition (`uwt_port`, eight copies), and the top (`uwt_
 ![routed top](runs/uwt_top_route.png)
 
 **Status: not signed off.** This is the first full pass, still open.
-The partition is taken to GDS and its hand-off views, and its latest `signoff` run ends SIGNOFF OPEN with 20 checks passing: setup, hold, LVS, DRC, clocks and mutants pass, and it is open only on the workload's write rate (bench, gate-level runs, and with them coverage, power and IR drop) and one M3 spacing violation (runs route_port_7 and signoff_port_3, `runs/port_route_s9.rst`).
-The top is routed on the partition of route_port_7 in six detailed routing passes, its ECO keeps every wire and swaps 156 cells between Vt flavours (its rerouting step, with hold buffers, larger drivers and new wires, stopped in detailed route with DRT-1231, so the Vt swaps stand), and it is taken through fill, GDS and its views (runs route_top_6 and final_top_5, `runs/top_route_s9.rst`, `runs/top_route_s10.rst`, `runs/top_eco_s11.rst`).
-Its latest full `signoff` run (signoff_top_3, on final_top_4) ends SIGNOFF FAIL: routing, DRC, LVS, the macro views and the core_clk port skew pass; the run on final_top_5 (signoff_top_4) was cut off after its rtl check, with the same checks passing up to there. The top misses setup by 22.3 ps at SS on the crossing from partition 0 into the spine, hold on scan inputs fed straight from registers across clock skew (-9.5 / -11.6 ps at SS / FF; TT now meets it), the shift mode's output hold by up to 297.8 ps at the partitions' outputs, the slew limit on 86 pins and the clock slew at TT on 59 clock pins, besides the workload's rate and the cell count.
+The partition is taken to GDS and its hand-off views, and its latest `signoff` run ends SIGNOFF OPEN with 20 checks passing: setup, hold, LVS, DRC, clocks and mutants pass, and it is open only on the workload's write rate (bench, gate-level runs, and with them coverage, power and IR drop) and one M3 spacing violation (runs route_port_8 and signoff_port_4, which repeat route_port_7 and signoff_port_3, `runs/port_route_s9.rst`, `runs/top_late_vt_s13.rst`).
+The top is routed on that partition in six detailed routing passes (route_top_7); its ECO swaps Vt flavours, resizes clock drivers, repairs and routes every net again, then swaps flavours once more on the new wires (final_top_6), and a late Vt pass with SLVT among the flavours gives 67 cells on the last setup paths the SLVT flavour (final_top_7, 78 SLVT cells, 0.10%), followed by fill, GDS and its views (`runs/top_rebuild_s12.rst`, `runs/top_late_vt_s13.rst`).
+Its latest full `signoff` run (signoff_top_6, on final_top_7) ends SIGNOFF FAIL, but only on the four pending rows of misses that no longer fail, which the run read before they were removed; with the rows removed, `signoff run --only slack` (signoff_only_s13) finds slack open, every miss under its row. Setup now passes at every corner (+5.8 ps at SS), and routing, DRC, LVS, the macro views, mutants, the constraint checks and the core_clk port skew pass. The top misses hold by 3.0 ps at FF on two scan inputs fed straight from a register of the slowest flavour across 62 ps of clock skew, the shift mode's output hold by up to 293.6 ps at the partitions' outputs, the slew limit on 31 pins at SS and the clock slew at TT on 78 clock pins, besides the workload's rate and the cell count.
 The RTL was frozen at commit 6a7cacd; commits 8d1f2d3 (the top's fabric stage) and bdf1ac4 (snoop slots handed out in turn) changed it after the freeze, for the reasons given in `doc/plan.rst` ("RTL freeze").
-A newer top run, final_top_6 (commit 2bd2faf, `runs/top_rebuild_s12.rst`), routes every net again in its ECO and meets hold but for -3.0 ps at FF, with 37 pins over the slew limit, but misses setup by 35.9 ps at SS on a clock tree that did not repeat the earlier one; it has had only a partial sign-off run, so the figures below stay those of final_top_5.
-Figures name their run in `runs/README.rst`: the partition's layout and sign-off (runs route_port_7, signoff_port_3) are on commit a67e9f9 with the RTL of bdf1ac4; the top's route (route_top_6) is on a67e9f9, its ECO, final stage, sign-off (final_top_5, signoff_top_4), own checks and flat timing on commit 77a4bc4 (signoff_top_3 on final_top_4 and commit e4fe5d9 for the checks that signoff_top_4 did not reach), and the top's mutants and gate-level runs in signoff_top_3 with the RTL of bdf1ac4.
+Figures name their run in `runs/README.rst`: the partition's layout (route_port_8) is on commit 9ff8df4 and its sign-off (signoff_port_4) on c97d190, with the RTL of bdf1ac4; the top's route (route_top_7) is on 9ff8df4, its ECO (final_top_6) on 2bd2faf, its late Vt pass, final stage, sign-off (final_top_7, signoff_top_6), own checks and flat timing on commit c97d190; the top's mutants and gate-level runs are in signoff_top_6 with the RTL of bdf1ac4.
 
 ## Targets and results
 
@@ -24,33 +23,33 @@ Figures name their run in `runs/README.rst`: the partition's layout and sign-off
 | write rate, slowest port | 980 per mille | 977 on the default seed (975 to 980 over seeds 1 to 8), **missed** after three attempts | bench `test=workload` |
 | lookup latency, west edge to result register | 12 cycles | t+11 in the result register, t+16 on `lnk_out` (bound t+20) | bench `test=latency` |
 | snoop slots handed out in turn | every snoop | 53 of 53 in turn (47 of 53 out of turn before commit bdf1ac4) | bench `test=latency` |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30, 19 of 20 (the survivor argued equivalent); top 27 of 30, 20 of 20 (survivors argued unreachable or equivalent) | signoff_port_3; top signoff_top_3 (survivors in `runs/mutants_s8.rst`) |
-| partition cells | about 23,000 | 30,341 routed (25,081 synthesized), **over** | route_port_7 |
-| top cells of its own | about 18,000 | 79,601 routed, 11,712 um2; sign-off counts 55,308 against its 54,000, **over** | final_top_5, signoff_top_4 |
-| setup at SS, `uwt_port` | 0 | +4.8 ps (func), +973.8 ps (shift) | signoff_port_3 |
-| hold at SS, TT, FF, `uwt_port` | 0 | func +30.2 / +15.8 / +1.5 ps, shift +30.2 / +15.8 / +3.1 ps | signoff_port_3 |
-| setup at SS, `uwt_top` | 0 | -22.3 ps with the partition's views (2 endpoints; -63.3 ps before the ECO), and -23.6 ps on the output `scan_out[35]`, **missed**; flat with the partitions' netlists -177.1 ps on the fabric ports' paths into the partitions, **missed** | signoff_top_4, `scripts/flat_timing.sh` on final_top_5 |
-| hold at SS, TT, FF, `uwt_top` | 0 | func -9.5 / met / -11.6 ps (scan inputs fed straight from registers across clock skew), shift alike, and shift output hold -297.8 / -230.5 / -192.6 ps at the partitions' outputs, **missed**; flat -27.8 ps at SS | signoff_top_4, `scripts/flat_timing.sh` on final_top_5 |
-| hold buffers | 8% (partition), 10% (top) | partition 6.74%, top 4.35% | `scripts/check_targets.tcl` on runs route_port_7 and final_top_5 |
-| SLVT share | at most 35% | partition 0% (LVT 11.5%), top 0% (LVT 13.6%, run final_top_4) | `scripts/check_targets.tcl` on runs route_port_7, final_top_4 and final_top_5 |
-| `core_clk` skew and insertion | 100 ps, 600 ps across levels | 556.5 to 746.9 ps at every register of both levels (190.3 ps skew), macro clock pins 638.9 to 716.2 ps (SS, flat, routed), **missed**; sign-off's port skew 49.9 ps against 50 ps passes | `scripts/clock_targets.tcl` on final_top_4 and route_port_7 |
-| `lnk_clk` skew and insertion | 80 ps, 350 ps from the pin | 26.6 ps, 195.2 to 222.3 ps (SS, flat, routed) | `scripts/clock_targets.tcl` on final_top_4 and route_port_7 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30, 19 of 20 (the survivor argued equivalent); top 27 of 30, 20 of 20 (survivors argued unreachable or equivalent) | signoff_port_4; top signoff_top_6 (survivors in `runs/mutants_s8.rst`) |
+| partition cells | about 23,000 | 30,341 routed (25,081 synthesized), **over** | route_port_8 |
+| top cells of its own | about 18,000 | 80,461 routed, 11,799 um2; sign-off counts 55,308 against its 54,000, **over** | final_top_7, signoff_top_6 |
+| setup at SS, `uwt_port` | 0 | +4.8 ps (func), +973.8 ps (shift) | signoff_port_4 |
+| hold at SS, TT, FF, `uwt_port` | 0 | func +30.2 / +15.8 / +1.5 ps, shift +30.2 / +15.8 / +3.1 ps | signoff_port_4 |
+| setup at SS, `uwt_top` | 0 | +5.8 ps with the partition's views (-36.8 ps before the late Vt pass); flat with the partitions' netlists -145.7 ps on the fabric stage's paths into the partitions, **missed** | signoff_top_6, `scripts/flat_timing.sh` on final_top_7 |
+| hold at SS, TT, FF, `uwt_top` | 0 | func +3.1 / +8.2 / -3.0 ps (two scan inputs fed straight from a register across clock skew), shift alike, and shift output hold -293.6 / -228.0 / -192.3 ps at the partitions' outputs, **missed**; flat -41.6 ps at SS at the fabric inputs | signoff_top_6, `scripts/flat_timing.sh` on final_top_7 |
+| hold buffers | 8% (partition), 10% (top) | partition 6.74%, top 4.79% | `scripts/check_targets.tcl` on runs route_port_7 and final_top_7 |
+| SLVT share | at most 35% | partition 0% (LVT 11.5%), top 0.10% (LVT 14.4%) | `scripts/check_targets.tcl` on runs route_port_7 and final_top_7 |
+| `core_clk` skew and insertion | 100 ps, 600 ps across levels | 533.5 to 706.2 ps at every register of both levels (172.7 ps skew), macro clock pins 651.9 to 720.1 ps (SS, flat, routed), **missed**; sign-off's port skew 43.6 ps at SS (44.2 ps at FF) against 50 ps passes | `scripts/clock_targets.tcl` on final_top_7 and route_port_8 |
+| `lnk_clk` skew and insertion | 80 ps, 350 ps from the pin | 26.6 ps, 195.3 to 222.3 ps (SS, flat, routed) | `scripts/clock_targets.tcl` on final_top_7 and route_port_8 |
 | static IR drop | 1% partition, 2% top (3% in all) | not computed: sign-off takes the activity from the workload run, which misses its rate | sign-off |
-| DRC after routing, `uwt_port` | none | sign-off's routing check finds 1 violation after five passes (M3 spacing against VSS), no short; its DRC deck finds no fault beyond a stock block's | signoff_port_3 |
-| DRC after routing, `uwt_top` | none | sign-off finds no routing violation, short or open and no DRC fault beyond a stock block's (the router's own report counts 4 after six passes) | route_top_6, signoff_top_3 |
+| DRC after routing, `uwt_port` | none | sign-off's routing check finds 1 violation after five passes (M3 spacing against VSS), no short; its DRC deck finds no fault beyond a stock block's | signoff_port_4 |
+| DRC after routing, `uwt_top` | none | sign-off finds no routing violation, short or open and no DRC fault beyond a stock block's (the ECO's route of every net left none) | final_top_7, signoff_top_6 |
 
 ## What is closed and what is open
 
-Closed: the interface specification and plan, the review table, the two protocol models (`make model`), the RTL of both levels at full size (frozen, with two changes since), the testbench with its reference model (coverage without the workload run 98.9% of lines and 98.7% of branches in the partition, 99.3% and 99.2% at the top), mutants above their bars, the constraints of both modes, scan insertion and stitching at both levels, the link budgets between the levels counted from each level's pin, the partition through detailed routing, a timing ECO by Vt swaps on its routed wires, fill, GDS and its views with setup and hold met at every corner in sign-off, and the top through detailed routing, a Vt-swap ECO on its routed wires, fill, GDS and its views, with routing, DRC, LVS and the macro views passing in sign-off.
-The project's own checks exist and were each seen to fail on a bad input: the scan shift simulation (passing on the routed partition's four chains and the routed top's 36, run final_top_5), the four-state simulation, flat timing with the clock targets across the levels (run on routed data, failing), and the check of hold-buffer area, SLVT share and utilization (hold buffers and SLVT passing at both levels, the partition's utilization failing).
+Closed: the interface specification and plan, the review table, the two protocol models (`make model`), the RTL of both levels at full size (frozen, with two changes since), the testbench with its reference model (coverage without the workload run 98.9% of lines and 98.7% of branches in the partition, 99.3% and 99.2% at the top), mutants above their bars, the constraints of both modes, scan insertion and stitching at both levels, the link budgets between the levels counted from each level's pin, the partition through detailed routing, a timing ECO by Vt swaps on its routed wires, fill, GDS and its views with setup and hold met at every corner in sign-off, and the top through detailed routing, an ECO that routes every net again, a late Vt pass with SLVT, fill, GDS and its views, with setup at every corner, routing, DRC, LVS and the macro views passing in sign-off.
+The project's own checks exist and were each seen to fail on a bad input: the scan shift simulation (passing on the routed partition's four chains and the routed top's 36, run final_top_7), the four-state simulation, flat timing with the clock targets across the levels (run on routed data, failing), and the check of hold-buffer area, SLVT share and utilization (hold buffers and SLVT passing at both levels, the partition's utilization failing).
 
 Open (sign-off's misses and the project's own stand in `signoff/pending`):
 - The workload reaches 977 writes per 1000 cycles on its slowest port against 980. Three attempts missed it (credits and spine buffer, rebid priority, a second bid per port), and closing it needs two answers per port per cycle or more banks. While that run fails, sign-off computes no coverage, power or IR drop.
 - Cell counts are over the requirements' figures at both levels, and the locked planned sizes (46,000 and 36,000) are twice the requirements' figures, so sign-off's size check is looser than the specification; our own pending rows hold the requirements' figures.
 - The partition: one M3 spacing violation against VSS after five detailed routing passes, and its utilization of 59.5% against the 52% outline and the own check's 5-point band (run route_port_7).
-- The top (runs route_top_6, final_top_5 and signoff_top_4, `runs/top_route_s10.rst`, `runs/top_eco_s11.rst`): setup -22.3 ps at SS where partition 0's `req_bank` outputs meet the spine registers, whose clock arrives some 190 ps before the partition's registers', and -9.9 ps from the register config_rsp_msg[59], which the ECO slowed for hold; -23.6 ps on the output `scan_out[35]`; hold -9.5 / -11.6 ps at SS / FF on scan inputs fed straight from registers across clock skew, which only a hold buffer and new wires can meet; the shift mode's output hold by up to 297.8 ps at SS, since the partitions' outputs leave about 430 ps after the clock's edge at the port and the budget counts from the top's registers' mean arrival (652.8 ps), as sign-off's constraint check asks; slew over 0.32 ns on 86 pins at SS after the ECO's slew pass (177 before), and clock slew of 79 ps against 60 ps at TT on 59 register clock pins (signoff_top_3). The ECO's rerouting step met hold, setup but for `scan_out[35]`, and slew in its own estimate, with 54 larger clock drivers, 36 hold buffers and 65 slew buffers, but its detailed route stopped with DRT-1231 on a scan enable pin of a neighbouring cell, as every rerouting ECO has so far at both levels. The clock tree stage balances on estimated wires whose branch delays err by 15.6 ps (standard deviation) against the routed ones; a leaf rebalance after routing made the crossings into the partitions worse (`runs/top_eco_s11.rst`). Its gate-level runs fail only on the workload's rate.
-- Flat timing across the levels (final_top_5 with route_port_7's partitions) misses setup by 177.1 ps at SS on the fabric stage's paths into the partitions' `fab_pl0_ready` inputs, across about 145 ps of clock skew between the levels and a partition hold buffer behind a 573 ps input slew; hold by 27.8 ps at SS in the functional mode and by 226.1 ps in the shift mode, at the ports, whose budgets the flat analysis counts from the mean arrival over the registers of both levels.
-- The top's clock: core_clk reaches the registers of both levels after 556.5 to 746.9 ps (190.3 ps skew, flat at SS) against 600 ps and 100 ps; the top's own registers span 604.9 to 746.9 ps and each partition's about 62 ps. The 600 ps target cannot be met from the west port at SS, since the trunk alone takes about 400 ps to the farthest partition pin (`runs/top_clock_trunk.rst`).
+- The top (runs route_top_7, final_top_6, final_top_7 and signoff_top_6, `runs/top_rebuild_s12.rst`, `runs/top_late_vt_s13.rst`): hold -3.0 ps at FF on two scan inputs (`g_bank[4].request_index[2]` into `g_bank[3].request_tag[23]`) fed straight from a register of the slowest flavour across 62 ps of clock skew between two banks' clock gates, which only a hold buffer and new wires can meet; the shift mode's output hold by up to 293.6 ps at SS, since the partitions' outputs leave about 430 ps after the clock's edge at the port and the budget counts from the top's registers' mean arrival (650.0 ps), as sign-off's constraint check asks; slew over 0.32 ns on 31 pins at SS, whose drivers need a larger cell and so new wires; and clock slew of 95.3 ps against 60 ps at TT on 78 register clock pins. The ECO's route of every net and its second Vt passes met the earlier hold misses at SS and the output `scan_out[35]`, but this clock tree (cts_top_9) did not repeat the earlier one (cts_top_8) although no input of the stage changed, and the cause is not found. Its gate-level runs fail only on the workload's rate.
+- Flat timing across the levels (final_top_7 with route_port_8's partitions) misses setup by 145.7 ps at SS on the fabric stage's paths into the partitions, across the clock skew between the levels; hold by 41.6 / 13.7 / 3.0 ps at SS / TT / FF in the functional mode (the first two at the fabric inputs, whose budgets the flat analysis counts from the mean arrival over the registers of both levels) and by up to 213.6 ps in the shift mode at the partitions' outputs to the ports.
+- The top's clock: core_clk reaches the registers of both levels after 533.5 to 706.2 ps (172.7 ps skew, flat at SS) against 600 ps and 100 ps; the top's own registers span 610.6 to 706.2 ps and each partition's about 62 ps. The 600 ps target cannot be met from the west port at SS, since the trunk alone takes about 400 ps to the farthest partition pin (`runs/top_clock_trunk.rst`).
 - Claims sent again are chosen lowest slot first, while the hold queue takes its repeats in turn; no bench run measures their waits against the specification.
 - The 10 um channels get no rows under the kit's tap rule, so repeaters go in the spine and the edge strips.
 
