@@ -59,7 +59,7 @@ Open (sign-off's misses and the project's own stand in `signoff/pending`):
 |---|---|
 | `make ci` | the landing checks: sign-off's lock, design, bench and coverage groups on both levels, the partition through placement with its floorplan check (and the check's rejection of a bad input), the top's synthesis, `signoff run --early` on both levels, and the four-state simulation |
 | `make synth`, `make place` | synthesis and placement of both levels, into `build/` |
-| `make route-LEVEL`, `make final-LEVEL`, `make gds-LEVEL` | a level's clock tree and routing, fill and extraction, and GDS (LEVEL is `uwt_port` or `uwt_top`); `make eco-LEVEL` runs the ECO on the routed database (Vt swaps on the extracted wires, and at the partition a rerouting step where misses remain), whose database the fill stage takes |
+| `make route-LEVEL`, `make final-LEVEL`, `make gds-LEVEL` | a level's clock tree and routing, fill and extraction, and GDS (LEVEL is `uwt_port` or `uwt_top`); `make eco-LEVEL` runs the ECO on the routed database (Vt swaps on the extracted wires, and at the partition a rerouting step where misses remain), whose database the fill stage takes; at the top a late Vt pass with SLVT among the flavours, `build/uwt_top/6_4_vt.odb`, comes between |
 | `make views-LEVEL`, `make reports-LEVEL`, `make handoff-LEVEL` | its timing views and abstract, one corner a session, its timing reports per mode and corner, and the hand-off set (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, and the project's own checks (hours; outside CI) |
 | `make model` | the Murphi models of the messages and the bank pipeline (needs the Debian package `rumur`; about six minutes) |
