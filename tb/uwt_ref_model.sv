@@ -129,12 +129,14 @@ package uwt_ref_model_pkg;
     cfg_rec cfg;
     bit junk;
     int not_before;
+    longint taken_ps;
 
     function new();
       write = null;
       cfg = null;
       junk = 0;
       not_before = 0;
+      taken_ps = -1;
     endfunction
   endclass
 
@@ -823,6 +825,12 @@ package uwt_ref_model_pkg;
     bit [45:0] snoop_requests[PORTS][$];
     bit [45:0] recent_lines[PORTS][$];
 
+    // Device items held valid across a reset edge
+    longint held_at_ps[PORTS];
+    cpl_rec held_cpl[PORTS];
+    bit [45:0] held_snoop_line[PORTS];
+    longint held_taken_ps[PORTS][2];
+
     function new();
       queue_limit = 48;
       for (int n = 0; n < PORTS; n++) begin
@@ -847,6 +855,11 @@ package uwt_ref_model_pkg;
         snoop_gap_max[n] = 0;
         snoop_mode[n] = 0;
         snoop_outstanding_max[n] = 8;
+        held_at_ps[n] = 0;
+        held_cpl[n] = null;
+        held_snoop_line[n] = '0;
+        held_taken_ps[n][0] = -1;
+        held_taken_ps[n][1] = -1;
       end
     endfunction
 

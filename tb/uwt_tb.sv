@@ -30,6 +30,11 @@ module uwt_tb;
   logic [PORTS-1:0] lnk_rst_n = '1;
   bit clocks_set = 0;
 
+  // Senders that keep their valids up through a reset, and the watch on transfers during one
+  logic [PORTS-1:0] fabric_hold = '0;
+  logic [PORTS-1:0] link_hold = '0;
+  bit watch_resets = 0;
+
   // The resets fall 1 ps in, not at time zero. Verilator sees no falling edge on a two-state
   // signal that starts low, so the reset synchronizers' asynchronous assertion would never
   // fire and their stages would keep their random start values until the first clock edge.
@@ -101,6 +106,7 @@ module uwt_tb;
     uwt_tb_link #(.PORT(n)) u_device (
       .lnk_clk(lnk_clk[n]),
       .lnk_rst_n(lnk_rst_n[n]),
+      .hold_in_reset(link_hold[n]),
       .snp_valid(lnk_snp_valid[n]),
       .snp_ready(lnk_snp_ready[n]),
       .snp_data(lnk_snp_data[n]),
@@ -126,7 +132,23 @@ module uwt_tb;
         edge_time += link_period[n] / 2.0;
       end
     end
+
+    // Link transfers while a reset is asserted, and the valids at the first edge after one falls
+    always @(posedge lnk_clk[n]) begin
+      if (watch_resets && !(core_rst_n && lnk_rst_n[n])) begin
+        if (lnk_snp_valid[n] && lnk_snp_ready[n]) reset_transfer(n, "uwt_top", $sformatf("lnk_snp_%0d", n), $sformatf("lnk_clk_%0d", n), core_rst_n ? $sformatf("lnk_rst_n_%0d", n) : "core_rst_n");
+        if (lnk_cpl_valid[n] && lnk_cpl_ready[n]) reset_transfer(n, "uwt_top", $sformatf("lnk_cpl_%0d", n), $sformatf("lnk_clk_%0d", n), core_rst_n ? $sformatf("lnk_rst_n_%0d", n) : "core_rst_n");
+      end
+      if (link_edge_pending[n]) begin
+        link_edge_pending[n] = 0;
+        link_edge_valid[n] = lnk_snp_valid[n] && lnk_cpl_valid[n];
+      end
+    end
   end
+
+  function automatic void reset_transfer(int n, string level, string pins, string clock, string reset);
+    model.error(n, now_ps(), $sformatf("%s %s: transfer at a %s edge while %s is low", level, pins, clock, reset));
+  endfunction
 
   initial begin
     wait (clocks_set);
@@ -141,6 +163,7 @@ module uwt_tb;
     bit [31:0] data;
     int due;
     snoop_rec snoop;
+    longint taken_ps;
   endclass
 
   plane_item plane_queue [PORTS][2][$];
@@ -159,6 +182,9 @@ module uwt_tb;
   logic [31:0] srsp_data_next [PORTS];
   logic rsp_ready_next [PORTS];
   int cycle = 0;
+  realtime core_edge_time = 0;
+  logic [PORTS-1:0] link_edge_pending = '0;
+  logic [PORTS-1:0] link_edge_valid = '0;
   int release_cycle = 0;
   bit live = 0;
   bit prev_rsp_valid [PORTS];
@@ -172,11 +198,11 @@ module uwt_tb;
   int seed;
 
   for (genvar n = 0; n < PORTS; n++) begin : g_fabric_pins
-    assign fab_pl0_valid[n] = plane_valid_q[n][0] & core_rst_n;
-    assign fab_pl1_valid[n] = plane_valid_q[n][1] & core_rst_n;
+    assign fab_pl0_valid[n] = plane_valid_q[n][0] & (core_rst_n | fabric_hold[n]);
+    assign fab_pl1_valid[n] = plane_valid_q[n][1] & (core_rst_n | fabric_hold[n]);
     assign fab_pl0_hdr[96*n +: 96] = plane_hdr_q[n][0];
     assign fab_pl1_hdr[96*n +: 96] = plane_hdr_q[n][1];
-    assign fab_srsp_valid[n] = srsp_valid_q[n] & core_rst_n;
+    assign fab_srsp_valid[n] = srsp_valid_q[n] & (core_rst_n | fabric_hold[n]);
     assign fab_srsp_data[32*n +: 32] = srsp_data_q[n];
     assign fab_rsp_ready[n] = rsp_ready_q[n];
   end
@@ -301,6 +327,7 @@ module uwt_tb;
     automatic longint t;
     t = now_ps();
     cycle++;
+    core_edge_time = $realtime;
     model.core_cycle = cycle;
     live = core_rst_n && !model.in_core_reset;
 
@@ -311,17 +338,24 @@ module uwt_tb;
       message = fab_rsp_msg[66*n +: 66];
 
       // Transfers
-      if (fab_pl0_valid[n] && fab_pl0_ready[n]) begin
-        model.header_accepted(n, 0, plane_queue[n][0].pop_front(), t, cycle);
-        presenting[n][0] = 0;
-      end
-      if (fab_pl1_valid[n] && fab_pl1_ready[n]) begin
-        model.header_accepted(n, 1, plane_queue[n][1].pop_front(), t, cycle);
-        presenting[n][1] = 0;
+      for (int plane = 0; plane < 2; plane++) begin
+        if (plane == 0 ? fab_pl0_valid[n] && fab_pl0_ready[n] : fab_pl1_valid[n] && fab_pl1_ready[n]) begin
+          automatic plane_item item;
+          item = plane_queue[n][plane].pop_front();
+          item.taken_ps = t;
+          model.header_accepted(n, plane, item, t, cycle);
+          presenting[n][plane] = 0;
+        end
       end
       if (fab_srsp_valid[n] && fab_srsp_ready[n]) begin
+        host_current[n].taken_ps = t;
         model.host_response_accepted(n, host_current[n].snoop, host_current[n].data, t);
         host_busy[n] = 0;
+      end
+      if (watch_resets && !core_rst_n) begin
+        if (fab_pl0_valid[n] && fab_pl0_ready[n]) reset_transfer(n, "uwt_top", $sformatf("fab_pl0[%0d]", n), "core_clk", "core_rst_n");
+        if (fab_pl1_valid[n] && fab_pl1_ready[n]) reset_transfer(n, "uwt_top", $sformatf("fab_pl1[%0d]", n), "core_clk", "core_rst_n");
+        if (fab_srsp_valid[n] && fab_srsp_ready[n]) reset_transfer(n, "uwt_top", $sformatf("fab_srsp[%0d]", n), "core_clk", "core_rst_n");
       end
       if (core_rst_n && fab_rsp_valid[n] && fab_rsp_ready[n] && live) begin
         kind = message[65:64];
@@ -566,6 +600,7 @@ module uwt_tb;
     core_rst_n = 1;
     model.core_reset_release(now_ps());
     release_cycle = cycle;
+    watch_resets = 1;
     wait_cycles(160);
   endtask
 
@@ -1172,6 +1207,8 @@ module uwt_tb;
     update_register_phase();
     drain(2500);
     audit();
+
+    core_edge_phase();
   endtask
 
   // First request to a set after a core reset (model counterexample "update register after a core reset")
@@ -1202,6 +1239,171 @@ module uwt_tb;
     if (w.out_ps < 0) model.error(5, now_ps(), $sformatf("write to line %h after the core reset not on lnk_out within 200 cycles", line));
     else if (w.mark) model.error(5, now_ps(), $sformatf("write to line %h left marked after the core reset cleared the claim of port 2", line));
     else $display("NOTE port 5: first write to line %h after the core reset left unmarked", line);
+  endtask
+
+  // Reset edges between clock edges
+  // A reset that falls between two clock edges must already hold the ready low at the next edge. The bench
+  // raises its valids in the last half cycle before that edge and keeps them up through the reset, so any
+  // transfer the design takes there is seen by the watch, and each item must be taken after the reset ends.
+  function automatic bit near_edge(realtime at, realtime first_edge, real period);
+    real phase;
+    phase = at - first_edge;
+    phase = phase - period * $floor(phase / period);
+    return phase < 0.03 || phase > period - 0.03;
+  endfunction
+
+  // Some 0.4 ns after a rising edge of lnk_clk[n], at least 30 ps from every rising clock edge
+  task automatic pick_reset_time(int n, output realtime at);
+    realtime base;
+    @(posedge lnk_clk[n]);
+    base = $realtime + 4 * link_period[n];
+    for (int step = 0; step < 30; step++) begin
+      bit clear = 1;
+      at = base + 0.4 + (step % 2 == 0 ? 0.01 : -0.01) * (step / 2 + step % 2);
+      if (near_edge(at, core_period / 2.0, core_period)) clear = 0;
+      for (int m = 0; m < PORTS; m++) begin
+        if (near_edge(at, link_phase[m], link_period[m])) clear = 0;
+      end
+      if (clear) break;
+    end
+  endtask
+
+  function automatic void arm_link_items(int n, realtime at);
+    bit [15:0] tag = model.tag_next[n];
+    model.tag_next[n]++;
+    knobs.held_cpl[n] = model.new_completion(n, {1'b0, 11'($urandom), 4'($urandom), tag}, null);
+    knobs.held_snoop_line[n] = unclaimed_line();
+    knobs.held_taken_ps[n][0] = -1;
+    knobs.held_taken_ps[n][1] = -1;
+    knobs.held_at_ps[n] = longint'(at * 1000.0);
+  endfunction
+
+  function automatic void check_held(int n, string item, longint taken_ps, longint release_ps, string reset);
+    if (taken_ps < 0) model.error(n, now_ps(), $sformatf("%s held across the falling %s was not taken after the reset", item, reset));
+    else if (taken_ps < release_ps) model.error(n, now_ps(), $sformatf("%s held across the falling %s was taken at %0d ps, before the reset ended at %0d ps", item, reset, taken_ps, release_ps));
+  endfunction
+
+  // core_rst_n falls between edges of every clock, and every port holds a header on each plane, a snoop
+  // response, a snoop and a completion across it
+  task automatic core_edge_phase();
+    realtime at;
+    int first_cycle;
+    longint release_ps;
+    int limit;
+    bit [45:0] line [PORTS];
+    bit [7:0] attr [PORTS];
+    plane_item held_header [PORTS][2];
+    host_item held_response [PORTS];
+
+    for (int n = 0; n < PORTS; n++) begin
+      knobs.fab_ready_percent[n] = 100;
+      knobs.out_ready_percent[n] = 100;
+      knobs.srsp_ready_percent[n] = 100;
+    end
+    pick_reset_time(0, at);
+    first_cycle = cycle + int'($floor((at - core_edge_time) / core_period)) + 1;
+
+    for (int n = 0; n < PORTS; n++) begin
+      arm_link_items(n, at);
+
+      // Seq 0 and 1 of the epoch after the reset, built ahead of the model's records
+      line[n] = knobs.random_line();
+      attr[n] = 8'($urandom);
+      for (int plane = 0; plane < 2; plane++) begin
+        held_header[n][plane] = new();
+        held_header[n][plane].header = {2'd0, 12'(plane), 16'(model.tag_next[n] + plane), attr[n], 12'h000, line[n] + 46'(plane)};
+        held_header[n][plane].not_before = first_cycle;
+        plane_queue[n][plane].push_back(held_header[n][plane]);
+      end
+
+      // A response that names no slot, which the port must drop and count once it is taken
+      held_response[n] = new();
+      held_response[n].snoop = null;
+      held_response[n].data = {8'h00, 4'($urandom), 20'h0};
+      held_response[n].due = first_cycle;
+      held_response[n].taken_ps = -1;
+      host_queue[n].push_back(held_response[n]);
+    end
+    fabric_hold = '1;
+
+    #(at - $realtime);
+    model.core_reset_assert(now_ps());
+    core_rst_n = 0;
+    link_edge_pending = '1;
+    for (int n = 0; n < PORTS; n++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        write_rec w = model.new_write(n, line[n] + 46'(plane), attr[n]);
+        if (w.header != held_header[n][plane].header) model.error(n, now_ps(), $sformatf("bench: held plane %0d header %h differs from the model's %h", plane, held_header[n][plane].header, w.header));
+        held_header[n][plane].write = w;
+      end
+    end
+
+    // The held items must stand at the first edge after the reset falls, or the phase tests nothing
+    @(posedge core_clk);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!(fab_pl0_valid[n] && fab_pl1_valid[n] && fab_srsp_valid[n])) model.error(n, now_ps(), "bench: held fabric items not valid at the first core_clk edge after core_rst_n fell");
+    end
+    repeat (8) @(negedge core_clk);
+    for (int n = 0; n < PORTS; n++) begin
+      if (!link_edge_valid[n]) model.error(n, now_ps(), "bench: held link items not valid at the first lnk_clk edge after core_rst_n fell");
+    end
+    core_rst_n = 1;
+    model.core_reset_release(now_ps());
+    release_cycle = cycle;
+    release_ps = now_ps();
+
+    limit = cycle + 400;
+    while (cycle < limit) begin
+      bit waiting_items = 0;
+      for (int n = 0; n < PORTS; n++) begin
+        if (knobs.held_taken_ps[n][0] < 0 || knobs.held_taken_ps[n][1] < 0) waiting_items = 1;
+        if (held_header[n][0].taken_ps < 0 || held_header[n][1].taken_ps < 0 || held_response[n].taken_ps < 0) waiting_items = 1;
+      end
+      if (!waiting_items) break;
+      @(posedge core_clk);
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      check_held(n, "lnk_cpl completion", knobs.held_taken_ps[n][0], release_ps, "core_rst_n");
+      check_held(n, "lnk_snp snoop", knobs.held_taken_ps[n][1], release_ps, "core_rst_n");
+      check_held(n, "fab_pl0 header", held_header[n][0].taken_ps, release_ps, "core_rst_n");
+      check_held(n, "fab_pl1 header", held_header[n][1].taken_ps, release_ps, "core_rst_n");
+      check_held(n, "fab_srsp response", held_response[n].taken_ps, release_ps, "core_rst_n");
+    end
+    fabric_hold = '0;
+    drain(1500);
+    audit();
+  endtask
+
+  // lnk_rst_n of port n falls alone between two link clock edges, with a snoop and a completion held across it
+  task automatic link_edge_phase(int n);
+    realtime at;
+    longint release_ps;
+    int limit;
+    cpl_rec held;
+    knobs.out_ready_percent[n] = 100;
+    knobs.srsp_ready_percent[n] = 100;
+    link_hold[n] = 1;
+    pick_reset_time(n, at);
+    arm_link_items(n, at);
+    held = knobs.held_cpl[n];
+
+    #(at - $realtime);
+    model.link_reset_assert(n, now_ps());
+    lnk_rst_n[n] = 0;
+    link_edge_pending[n] = 1;
+    // The model lets a restarted device forget its completions, but this one keeps it up
+    model.cpl_by_tag[n][int'(held.data[15:0])] = held;
+    repeat (12) @(negedge lnk_clk[n]);
+    if (!link_edge_valid[n]) model.error(n, now_ps(), "bench: held link items not valid at the first lnk_clk edge after lnk_rst_n fell");
+    lnk_rst_n[n] = 1;
+    model.link_reset_release(n, now_ps());
+    release_ps = now_ps();
+
+    limit = cycle + 300;
+    while ((knobs.held_taken_ps[n][0] < 0 || knobs.held_taken_ps[n][1] < 0) && cycle < limit) @(posedge core_clk);
+    check_held(n, "lnk_cpl completion", knobs.held_taken_ps[n][0], release_ps, $sformatf("lnk_rst_n_%0d", n));
+    check_held(n, "lnk_snp snoop", knobs.held_taken_ps[n][1], release_ps, $sformatf("lnk_rst_n_%0d", n));
+    link_hold[n] = 0;
   endtask
 
   // Link reset of one port in mid-traffic, claims outstanding
@@ -1246,6 +1448,12 @@ module uwt_tb;
       wait_cycles(60);
     end
     wait_cycles(420);
+    drain(2500);
+    audit();
+
+    // Link resets between two link clock edges
+    link_edge_phase(0);
+    link_edge_phase(5);
     drain(2500);
     audit();
   endtask
@@ -2608,6 +2816,7 @@ module uwt_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("error_limit=%d", model.error_limit));
     void'($urandom(seed));
     core_period = period_ns;
     model.core_period_ps = longint'(period_ns * 1000.0 + 0.5);

@@ -8,6 +8,7 @@ module uwt_tb_link
 ) (
   input  logic        lnk_clk,
   input  logic        lnk_rst_n,
+  input  logic        hold_in_reset,
   output logic        snp_valid,
   input  logic        snp_ready,
   output logic [63:0] snp_data,
@@ -25,6 +26,7 @@ module uwt_tb_link
   class cpl_item;
     cpl_rec rec;
     int due;
+    bit held;
   endclass
 
   logic snp_valid_q = 0;
@@ -40,9 +42,10 @@ module uwt_tb_link
   bit [63:0] snp_data_next = '0;
   bit [31:0] cpl_data_next = '0;
 
-  // The bench drops its own valids and readies at once when the link reset is asserted
-  assign snp_valid = snp_valid_q & lnk_rst_n;
-  assign cpl_valid = cpl_valid_q & lnk_rst_n;
+  // The bench drops its own valids and readies at once when the link reset is asserted, unless it is
+  // told to hold a snoop and a completion through the reset
+  assign snp_valid = snp_valid_q & (lnk_rst_n | hold_in_reset);
+  assign cpl_valid = cpl_valid_q & (lnk_rst_n | hold_in_reset);
   assign out_ready = out_ready_q & lnk_rst_n;
   assign srsp_ready = srsp_ready_q & lnk_rst_n;
   assign snp_data = snp_data_q;
@@ -59,6 +62,7 @@ module uwt_tb_link
   bit [45:0] outstanding_line[bit [11:0]];
   bit [63:0] snoop_pending_data = '0;
   bit snoop_pending = 0;
+  bit snoop_held = 0;
   bit outstanding_id[bit [11:0]];
   bit [11:0] reuse_ids[$];
   bit prev_out_valid = 0;
@@ -151,16 +155,21 @@ module uwt_tb_link
           outstanding_line.delete(srsp_data[31:20]);
         end
       end
+    end
+    if ((lnk_rst_n && !reset_pulse) || hold_in_reset) begin
       if (snp_valid && snp_ready) begin
         void'(model.snoop_accepted(PORT, snp_data, t));
         if (!model.in_core_reset) begin
           outstanding_id[snp_data[57:46]] = 1;
           outstanding_line[snp_data[57:46]] = snp_data[45:0];
         end
+        if (snoop_held) knobs.held_taken_ps[PORT][1] = t;
         snoop_pending = 0;
+        snoop_held = 0;
       end
       if (cpl_valid && cpl_ready) begin
         model.cpl_accepted(PORT, cpl_current.rec, t);
+        if (cpl_current.held) knobs.held_taken_ps[PORT][0] = t;
         cpl_busy = 0;
       end
     end
@@ -202,10 +211,12 @@ module uwt_tb_link
       outstanding_id.delete();
       outstanding_line.delete();
       completions.delete();
-      cpl_busy = 0;
-      cpl_valid_next = 0;
-      snoop_pending = 0;
-      snp_valid_next = 0;
+      if (!hold_in_reset) begin
+        cpl_busy = 0;
+        cpl_valid_next = 0;
+        snoop_pending = 0;
+        snp_valid_next = 0;
+      end
     end
     if (last_epoch != model.epoch) begin
       last_epoch = model.epoch;
@@ -214,10 +225,25 @@ module uwt_tb_link
       outstanding_line.delete();
     end
 
+    // Held items go up at the last falling edge before the reset edge they must straddle
+    if (knobs.held_at_ps[PORT] > t && knobs.held_at_ps[PORT] <= t + model.link_period_ps[PORT]) begin
+      if (cpl_busy || snoop_pending) model.error(PORT, t, "bench: the device is busy where it must present its held items");
+      cpl_current = new();
+      cpl_current.rec = knobs.held_cpl[PORT];
+      cpl_current.due = cycle;
+      cpl_current.held = 1;
+      cpl_busy = 1;
+      snoop_pending_data = {6'($urandom), new_snoop_id(), knobs.held_snoop_line[PORT]};
+      snoop_pending = 1;
+      snoop_held = 1;
+      knobs.held_at_ps[PORT] = 0;
+    end
+
     // Completions
     // A flag rather than a null handle tells whether a completion is presented, because a null compare here was found unreliable in simulation
     if (!cpl_busy && lnk_rst_n && completions.size() != 0 && completions[0].due <= cycle) begin
       cpl_current = completions.pop_front();
+      cpl_current.held = 0;
       cpl_busy = 1;
     end
     cpl_valid_next = cpl_busy;
@@ -246,6 +272,7 @@ module uwt_tb_link
         end
         snoop_pending_data = {6'($urandom), id, line};
         snoop_pending = 1;
+        snoop_held = 0;
       end
     end
     snp_valid_next = snoop_pending;
@@ -260,8 +287,10 @@ module uwt_tb_link
   // ready standing at the next edge and is still seen as a restart there.
   always @(negedge lnk_rst_n) begin
     reset_pulse = 1;
-    snp_valid_q = 0;
-    cpl_valid_q = 0;
+    if (!hold_in_reset) begin
+      snp_valid_q = 0;
+      cpl_valid_q = 0;
+    end
     out_ready_q = 0;
     srsp_ready_q = 0;
   end
