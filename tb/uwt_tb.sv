@@ -1458,6 +1458,115 @@ module uwt_tb;
     audit();
   endtask
 
+  // Configuration packets inside a two-plane stream
+  // The fabric offers both planes in every cycle without skew, and only the top holds plane 0 back while
+  // it hands the packets to the decoder. No head may then be declared lost, so every write of the streams
+  // must leave in order and lost and late of every port must read the same before and after.
+  bit [31:0] loss_counts [PORTS][2];
+  write_rec stream_writes [PORTS][$];
+
+  function automatic void push_stream(int n, int count, int not_before);
+    for (int i = 0; i < count; i++) begin
+      stream_writes[n].push_back(push_write(n, stream_writes[n].size() % 2, stream_line[n], not_before));
+      stream_line[n]++;
+    end
+  endfunction
+
+  task automatic read_loss_counts();
+    cfg_rec reads [PORTS][2];
+    for (int n = 0; n < PORTS; n++) begin
+      reads[n][0] = push_cfg(n, 0, 8'(17 + 8 * n), 0, 0);
+      reads[n][1] = push_cfg(n, 0, 8'(18 + 8 * n), 0, 0);
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      wait_cfg(reads[n][0]);
+      wait_cfg(reads[n][1]);
+      loss_counts[n][0] = reads[n][0].read_data;
+      loss_counts[n][1] = reads[n][1].read_data;
+    end
+  endtask
+
+  task automatic check_streams(string phase, bit [PORTS-1:0] ports);
+    bit [31:0] earlier [PORTS][2];
+    for (int n = 0; n < PORTS; n++) begin
+      if (ports[n]) wait_port_idle(n);
+    end
+    model.expect_no_loss = 0;
+    earlier = loss_counts;
+    read_loss_counts();
+    for (int n = 0; n < PORTS; n++) begin
+      int missing = 0;
+      if (!ports[n]) continue;
+      foreach (stream_writes[n][i]) begin
+        if (stream_writes[n][i].out_ps < 0) missing++;
+      end
+      if (missing != 0) model.error(n, now_ps(), $sformatf("%s: %0d of %0d writes never left on lnk_out", phase, missing, stream_writes[n].size()));
+      if (loss_counts[n][0] != earlier[n][0] || loss_counts[n][1] != earlier[n][1]) begin
+        model.error(n, now_ps(), $sformatf("%s: lost went from %0d to %0d and late from %0d to %0d", phase, earlier[n][0], loss_counts[n][0], earlier[n][1], loss_counts[n][1]));
+      end
+    end
+    foreach (stream_writes[port]) stream_writes[port].delete();
+  endtask
+
+  // Two counter reads back to back on plane 0, 22 writes into the stream
+  task automatic packet_pair_phase(int n);
+    cfg_rec first;
+    cfg_rec second;
+    int start_cycle;
+    read_loss_counts();
+    model.expect_no_loss = 1;
+    stream_line[n] = knobs.random_line();
+    start_cycle = cycle + 2;
+    push_stream(n, 22, start_cycle);
+    first = push_cfg(n, 0, 8'(16 + 8 * n), 0, 0);
+    second = push_cfg(n, 0, 8'(17 + 8 * n), 0, 0);
+    push_stream(n, 42, start_cycle);
+    wait_cfg(first);
+    wait_cfg(second);
+    check_streams("two reads in the stream", 8'(1) << n);
+  endtask
+
+  // A read and a port_enable write on plane 0, with fab_rsp_ready low until 25 cycles after the read is taken
+  task automatic response_stall_phase(int n);
+    cfg_rec first;
+    cfg_rec second;
+    int start_cycle;
+    int limit;
+    read_loss_counts();
+    model.expect_no_loss = 1;
+    knobs.fab_ready_percent[n] = 0;
+    stream_line[n] = knobs.random_line();
+    start_cycle = cycle + 2;
+    push_stream(n, 22, start_cycle);
+    first = push_cfg(n, 0, 8'(16 + 8 * n), 0, 0);
+    second = push_cfg(n, 1, 8'h00, 32'hff, 0);
+    push_stream(n, 42, start_cycle);
+    limit = cycle + 200;
+    while (first.accept_ps < 0 && cycle < limit) @(posedge core_clk);
+    wait_cycles(25);
+    knobs.fab_ready_percent[n] = 100;
+    wait_cfg(first);
+    wait_cfg(second);
+    check_streams("read and write behind a stalled fab_rsp", 8'(1) << n);
+  endtask
+
+  // One counter read on every port in the same cycle, each 22 writes into its own stream
+  task automatic every_port_packet_phase();
+    cfg_rec reads [PORTS];
+    int start_cycle;
+    read_loss_counts();
+    model.expect_no_loss = 1;
+    start_cycle = cycle + 2;
+    for (int n = 0; n < PORTS; n++) begin
+      stream_line[n] = knobs.random_line();
+      push_stream(n, 22, start_cycle);
+      reads[n] = push_cfg(n, 0, 8'(16 + 8 * n), 0, 0);
+      push_stream(n, 42, start_cycle);
+    end
+    for (int n = 0; n < PORTS; n++) wait_cfg(reads[n]);
+    check_streams("a read on every port", '1);
+  endtask
+
   // Configuration: hash key, port enable, read-back
   task automatic test_config();
     bit refused;
@@ -1566,6 +1675,19 @@ module uwt_tb;
     wait_cfg(c);
     for (int n = 0; n < PORTS; n++) knobs.traffic_percent[n] = 40;
     wait_cycles(400);
+    drain(2500);
+
+    // Plane 0 held behind packets, every port enabled and hash key 0
+    cfg_write(0, 8'h00, 32'h00, 0, refused);
+    cfg_write(0, 8'h01, 32'h000, 0, refused);
+    cfg_write(0, 8'h00, 32'hff, 0, refused);
+    for (int n = 0; n < PORTS; n++) begin
+      knobs.fab_ready_percent[n] = 100;
+      knobs.out_ready_percent[n] = 100;
+    end
+    packet_pair_phase(0);
+    response_stall_phase(3);
+    every_port_packet_phase();
     drain(2500);
     audit();
   endtask
