@@ -18,6 +18,7 @@ module uwt_fabric_channel #(
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_hold_off,
+  output logic             holding,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -27,7 +28,7 @@ module uwt_fabric_channel #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic [WIDTH-1:0] out_data_n;
-  logic             holding;
+  logic             ready_flop;
   logic             take_in;
   logic             out_free;
   logic             out_load;
@@ -55,14 +56,18 @@ module uwt_fabric_channel #(
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
       holding    <= 1'b0;
-      in_ready   <= 1'b0;
+      ready_flop <= 1'b0;
     end else begin
       out_valid  <= out_valid_next;
       skid_valid <= skid_valid_next;
       holding    <= holding_next;
-      in_ready   <= ~skid_valid_next & ~holding_next;
+      ready_flop <= ~skid_valid_next & ~holding_next;
     end
   end
+
+  // The synchronized reset falls as soon as the pin does, and the ready flop
+  // clears only at the next edge, which must take nothing.
+  assign in_ready = ready_flop & reset_n;
 
   // Data
   // The output word is stored inverted. The kit's flop has only an inverted output, which then

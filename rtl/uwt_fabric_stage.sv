@@ -22,6 +22,7 @@ module uwt_fabric_stage (
   output logic [7:0]        port_pl0_valid,
   input  logic [7:0]        port_pl0_ready,
   output logic [7:0][95:0]  port_pl0_hdr,
+  output logic [7:0]        port_pl0_held,
   output logic [7:0]        port_pl1_valid,
   input  logic [7:0]        port_pl1_ready,
   output logic [7:0][95:0]  port_pl1_hdr,
@@ -43,7 +44,8 @@ module uwt_fabric_stage (
     // Plane 0
     // The handle field (bits 57:46) is ignored on input and is not carried. A configuration
     // packet (kind 1 or 2) stops the input behind it until the decoder has taken it, so that no
-    // write accepted at the west edge waits for the decoder.
+    // write accepted at the west edge waits for the decoder. The port's merge stops its loss
+    // time while the packet stands here, since the writes behind it are late by as long.
     logic        pl0_valid;
     logic        pl0_ready;
     logic [83:0] pl0_word;
@@ -56,6 +58,7 @@ module uwt_fabric_stage (
       .in_ready    (fab_pl0_ready[port]),
       .in_data     ({fab_pl0_hdr[port][95:58], fab_pl0_hdr[port][45:0]}),
       .in_hold_off (fab_pl0_hdr[port][95] ^ fab_pl0_hdr[port][94]),
+      .holding     (port_pl0_held[port]),
       .out_valid   (pl0_valid),
       .out_ready   (pl0_ready),
       .out_data    (pl0_word)
@@ -78,6 +81,7 @@ module uwt_fabric_stage (
       .in_ready    (fab_pl1_ready[port]),
       .in_data     ({fab_pl1_hdr[port][95:58], fab_pl1_hdr[port][45:0]}),
       .in_hold_off (1'b0),
+      .holding     (),
       .out_valid   (port_pl1_valid[port]),
       .out_ready   (port_pl1_ready[port]),
       .out_data    (pl1_word)
@@ -88,14 +92,15 @@ module uwt_fabric_stage (
     // Snoop responses
     // The partition takes a snoop response in every cycle that its core side is out of reset, so
     // one register is enough. Our ready is its ready a cycle late, which covers the two levels
-    // leaving reset in different cycles.
+    // leaving reset in different cycles. The reset gates the pin as well, because the flop
+    // clears only at the edge after the reset is asserted.
     logic        srsp_ready;
     logic        srsp_take;
     logic        srsp_valid;
     logic [31:0] srsp_data;
 
-    assign srsp_take             = fab_srsp_valid[port] & srsp_ready;
-    assign fab_srsp_ready[port]  = srsp_ready;
+    assign fab_srsp_ready[port]  = srsp_ready & reset_n;
+    assign srsp_take             = fab_srsp_valid[port] & fab_srsp_ready[port];
     assign port_srsp_valid[port] = srsp_valid;
     assign port_srsp_data[port]  = srsp_data;
 
@@ -125,6 +130,7 @@ module uwt_fabric_stage (
       .in_ready    (port_rsp_ready[port]),
       .in_data     (port_rsp_msg[port]),
       .in_hold_off (1'b0),
+      .holding     (),
       .out_valid   (fab_rsp_valid[port]),
       .out_ready   (fab_rsp_ready[port]),
       .out_data    (fab_rsp_msg[port])

@@ -4,7 +4,8 @@
 // window slot of its sequence number, and one arriving as the head into an
 // empty head slot goes straight to the output register. Headers further ahead
 // are held at their plane, and headers behind the head are dropped. A missing
-// head is declared lost once any stored header has waited MERGE_DEPTH cycles.
+// head is declared lost once any stored header has waited MERGE_DEPTH cycles,
+// not counting cycles with pause high.
 
 module uwt_plane_merge #(
   parameter int MERGE_DEPTH = 8
@@ -12,6 +13,7 @@ module uwt_plane_merge #(
   input  logic        clock,
   input  logic        reset_n,
   input  logic        scan_en,
+  input  logic        pause,
 
   input  logic        plane0_valid,
   output logic        plane0_ready,
@@ -181,11 +183,12 @@ module uwt_plane_merge #(
       end
     end
 
-    // The age counts cycles since the header was stored and stops at MERGE_DEPTH.
+    // The age counts cycles since the header was stored, except paused ones, and stops at
+    // MERGE_DEPTH.
     always_ff @(posedge clock) begin
       if (slot_write[slot]) begin
-        slot_age[slot] <= AGE_BITS'(1);
-      end else if (slot_valid[slot] & !slot_expired[slot]) begin
+        slot_age[slot] <= pause ? AGE_BITS'(0) : AGE_BITS'(1);
+      end else if (slot_valid[slot] & !slot_expired[slot] & !pause) begin
         slot_age[slot] <= slot_age[slot] + AGE_BITS'(1);
       end
     end

@@ -18,6 +18,7 @@ module uwt_port #(
   input  logic        fab_pl0_valid,
   output logic        fab_pl0_ready,
   input  logic [95:0] fab_pl0_hdr,
+  input  logic        fab_pl0_held,
   input  logic        fab_pl1_valid,
   output logic        fab_pl1_ready,
   input  logic [95:0] fab_pl1_hdr,
@@ -163,15 +164,21 @@ module uwt_port #(
   logic        snoop_response_valid;
   logic [31:0] snoop_response;
 
+  // The reset gates the pin too, because the flop clears only at the edge
+  // after the reset is asserted.
+  logic srsp_ready_flop;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      fab_srsp_ready       <= 1'b0;
+      srsp_ready_flop      <= 1'b0;
       snoop_response_valid <= 1'b0;
     end else begin
-      fab_srsp_ready       <= 1'b1;
+      srsp_ready_flop      <= 1'b1;
       snoop_response_valid <= fab_srsp_valid & fab_srsp_ready;
     end
   end
+
+  assign fab_srsp_ready = srsp_ready_flop & core_reset_n;
 
   always_ff @(posedge core_clk) begin
     snoop_response <= fab_srsp_data;
@@ -207,6 +214,23 @@ module uwt_port #(
     .out_data  (plane1_header)
   );
 
+  // Plane 0 hold at the top
+  // A write behind a configuration packet at the top comes one cycle later
+  // than the packet stands there, and two cycles after the flag, so the
+  // merge's loss time stops in the two cycles after each cycle of the flag.
+  logic [1:0] plane0_held;
+  logic       merge_pause;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      plane0_held <= 2'b00;
+    end else begin
+      plane0_held <= {plane0_held[0], fab_pl0_held};
+    end
+  end
+
+  assign merge_pause = |plane0_held;
+
   // Merge
   logic        merged_valid;
   logic        merged_ready;
@@ -220,6 +244,7 @@ module uwt_port #(
     .clock         (core_clk),
     .reset_n       (core_reset_n),
     .scan_en       (scan_en),
+    .pause         (merge_pause),
     .plane0_valid  (plane0_valid),
     .plane0_ready  (plane0_ready),
     .plane0_header (plane0_header),

@@ -65,7 +65,9 @@ module uwt_skid_buffer #(
     end
   end
 
-  assign in_ready  = ready_flop;
+  // The flop clears only at the next edge, and an edge while the reset is
+  // asserted must take nothing, so the synchronized reset gates the pin.
+  assign in_ready  = ready_flop & reset_n;
   assign out_valid = main_valid;
   assign out_data  = main_data;
 

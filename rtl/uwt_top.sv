@@ -202,6 +202,7 @@ module uwt_top (
   logic [7:0]       port_pl0_valid;
   logic [7:0]       port_pl0_ready;
   logic [7:0][95:0] port_pl0_hdr;
+  logic [7:0]       port_pl0_held;
   logic [7:0]       port_pl1_valid;
   logic [7:0]       port_pl1_ready;
   logic [7:0][95:0] port_pl1_hdr;
@@ -233,6 +234,7 @@ module uwt_top (
     .port_pl0_valid  (port_pl0_valid),
     .port_pl0_ready  (port_pl0_ready),
     .port_pl0_hdr    (port_pl0_hdr),
+    .port_pl0_held   (port_pl0_held),
     .port_pl1_valid  (port_pl1_valid),
     .port_pl1_ready  (port_pl1_ready),
     .port_pl1_hdr    (port_pl1_hdr),
@@ -456,6 +458,7 @@ module uwt_top (
     .fab_pl0_valid    (port_pl0_valid[0]),
     .fab_pl0_ready    (port_pl0_ready[0]),
     .fab_pl0_hdr      (port_pl0_hdr[0]),
+    .fab_pl0_held     (port_pl0_held[0]),
     .fab_pl1_valid    (port_pl1_valid[0]),
     .fab_pl1_ready    (port_pl1_ready[0]),
     .fab_pl1_hdr      (port_pl1_hdr[0]),
@@ -513,6 +516,7 @@ module uwt_top (
     .fab_pl0_valid    (port_pl0_valid[1]),
     .fab_pl0_ready    (port_pl0_ready[1]),
     .fab_pl0_hdr      (port_pl0_hdr[1]),
+    .fab_pl0_held     (port_pl0_held[1]),
     .fab_pl1_valid    (port_pl1_valid[1]),
     .fab_pl1_ready    (port_pl1_ready[1]),
     .fab_pl1_hdr      (port_pl1_hdr[1]),
@@ -570,6 +574,7 @@ module uwt_top (
     .fab_pl0_valid    (port_pl0_valid[2]),
     .fab_pl0_ready    (port_pl0_ready[2]),
     .fab_pl0_hdr      (port_pl0_hdr[2]),
+    .fab_pl0_held     (port_pl0_held[2]),
     .fab_pl1_valid    (port_pl1_valid[2]),
     .fab_pl1_ready    (port_pl1_ready[2]),
     .fab_pl1_hdr      (port_pl1_hdr[2]),
@@ -627,6 +632,7 @@ module uwt_top (
     .fab_pl0_valid    (port_pl0_valid[3]),
     .fab_pl0_ready    (port_pl0_ready[3]),
     .fab_pl0_hdr      (port_pl0_hdr[3]),
+    .fab_pl0_held     (port_pl0_held[3]),
     .fab_pl1_valid    (port_pl1_valid[3]),
     .fab_pl1_ready    (port_pl1_ready[3]),
     .fab_pl1_hdr      (port_pl1_hdr[3]),
@@ -684,6 +690,7 @@ module uwt_top (
     .fab_pl0_valid    (port_pl0_valid[4]),
     .fab_pl0_ready    (port_pl0_ready[4]),
     .fab_pl0_hdr      (port_pl0_hdr[4]),
+    .fab_pl0_held     (port_pl0_held[4]),
     .fab_pl1_valid    (port_pl1_valid[4]),
     .fab_pl1_ready    (port_pl1_ready[4]),
     .fab_pl1_hdr      (port_pl1_hdr[4]),
@@ -741,6 +748,7 @@ module uwt_top (
     .fab_pl0_valid    (port_pl0_valid[5]),
     .fab_pl0_ready    (port_pl0_ready[5]),
     .fab_pl0_hdr      (port_pl0_hdr[5]),
+    .fab_pl0_held     (port_pl0_held[5]),
     .fab_pl1_valid    (port_pl1_valid[5]),
     .fab_pl1_ready    (port_pl1_ready[5]),
     .fab_pl1_hdr      (port_pl1_hdr[5]),
@@ -798,6 +806,7 @@ module uwt_top (
     .fab_pl0_valid    (port_pl0_valid[6]),
     .fab_pl0_ready    (port_pl0_ready[6]),
     .fab_pl0_hdr      (port_pl0_hdr[6]),
+    .fab_pl0_held     (port_pl0_held[6]),
     .fab_pl1_valid    (port_pl1_valid[6]),
     .fab_pl1_ready    (port_pl1_ready[6]),
     .fab_pl1_hdr      (port_pl1_hdr[6]),
@@ -855,6 +864,7 @@ module uwt_top (
     .fab_pl0_valid    (port_pl0_valid[7]),
     .fab_pl0_ready    (port_pl0_ready[7]),
     .fab_pl0_hdr      (port_pl0_hdr[7]),
+    .fab_pl0_held     (port_pl0_held[7]),
     .fab_pl1_valid    (port_pl1_valid[7]),
     .fab_pl1_ready    (port_pl1_ready[7]),
     .fab_pl1_hdr      (port_pl1_hdr[7]),
