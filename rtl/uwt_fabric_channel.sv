@@ -28,7 +28,6 @@ module uwt_fabric_channel #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic [WIDTH-1:0] out_data_n;
-  logic             ready_flop;
   logic             take_in;
   logic             out_free;
   logic             out_load;
@@ -56,18 +55,22 @@ module uwt_fabric_channel #(
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
       holding    <= 1'b0;
-      ready_flop <= 1'b0;
     end else begin
       out_valid  <= out_valid_next;
       skid_valid <= skid_valid_next;
       holding    <= holding_next;
-      ready_flop <= ~skid_valid_next & ~holding_next;
     end
   end
 
-  // The synchronized reset falls as soon as the pin does, and the ready flop
-  // clears only at the next edge, which must take nothing.
-  assign in_ready = ready_flop & reset_n;
+  // The ready flop clears as soon as the reset falls, so that the edge after an asserted
+  // reset takes nothing.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ~skid_valid_next & ~holding_next;
+    end
+  end
 
   // Data
   // The output word is stored inverted. The kit's flop has only an inverted output, which then

@@ -92,24 +92,30 @@ module uwt_fabric_stage (
     // Snoop responses
     // The partition takes a snoop response in every cycle that its core side is out of reset, so
     // one register is enough. Our ready is its ready a cycle late, which covers the two levels
-    // leaving reset in different cycles. The reset gates the pin as well, because the flop
-    // clears only at the edge after the reset is asserted.
+    // leaving reset in different cycles. The ready flop clears as soon as the reset falls, so
+    // that the edge after an asserted reset takes nothing.
     logic        srsp_ready;
     logic        srsp_take;
     logic        srsp_valid;
     logic [31:0] srsp_data;
 
-    assign fab_srsp_ready[port]  = srsp_ready & reset_n;
-    assign srsp_take             = fab_srsp_valid[port] & fab_srsp_ready[port];
+    assign srsp_take             = fab_srsp_valid[port] & srsp_ready;
+    assign fab_srsp_ready[port]  = srsp_ready;
     assign port_srsp_valid[port] = srsp_valid;
     assign port_srsp_data[port]  = srsp_data;
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         srsp_ready <= 1'b0;
-        srsp_valid <= 1'b0;
       end else begin
         srsp_ready <= port_srsp_ready[port];
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        srsp_valid <= 1'b0;
+      end else begin
         srsp_valid <= srsp_take;
       end
     end

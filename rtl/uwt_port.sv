@@ -164,21 +164,23 @@ module uwt_port #(
   logic        snoop_response_valid;
   logic [31:0] snoop_response;
 
-  // The reset gates the pin too, because the flop clears only at the edge
-  // after the reset is asserted.
-  logic srsp_ready_flop;
-
-  always_ff @(posedge core_clk) begin
+  // The ready flop clears as soon as the synchronized reset falls, so that
+  // the edge after an asserted reset takes nothing.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      srsp_ready_flop      <= 1'b0;
-      snoop_response_valid <= 1'b0;
+      fab_srsp_ready <= 1'b0;
     end else begin
-      srsp_ready_flop      <= 1'b1;
-      snoop_response_valid <= fab_srsp_valid & fab_srsp_ready;
+      fab_srsp_ready <= 1'b1;
     end
   end
 
-  assign fab_srsp_ready = srsp_ready_flop & core_reset_n;
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      snoop_response_valid <= 1'b0;
+    end else begin
+      snoop_response_valid <= fab_srsp_valid & fab_srsp_ready;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     snoop_response <= fab_srsp_data;

@@ -44,10 +44,19 @@ module uwt_skid_buffer #(
     if (!reset_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ready_flop <= 1'b0;
     end else begin
       main_valid <= main_valid_next;
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // The ready flop clears as soon as the synchronized reset falls, so that
+  // the edge after an asserted reset takes nothing. A gate on the pin would
+  // put the reset's buffer tree into the output's budget.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      ready_flop <= 1'b0;
+    end else begin
       ready_flop <= !skid_valid_next;
     end
   end
@@ -65,9 +74,7 @@ module uwt_skid_buffer #(
     end
   end
 
-  // The flop clears only at the next edge, and an edge while the reset is
-  // asserted must take nothing, so the synchronized reset gates the pin.
-  assign in_ready  = ready_flop & reset_n;
+  assign in_ready  = ready_flop;
   assign out_valid = main_valid;
   assign out_data  = main_data;
 
