@@ -18,6 +18,7 @@ module uwt_fabric_channel #(
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_hold_off,
+  output logic             holding,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -27,7 +28,6 @@ module uwt_fabric_channel #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic [WIDTH-1:0] out_data_n;
-  logic             holding;
   logic             take_in;
   logic             out_free;
   logic             out_load;
@@ -55,12 +55,20 @@ module uwt_fabric_channel #(
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
       holding    <= 1'b0;
-      in_ready   <= 1'b0;
     end else begin
       out_valid  <= out_valid_next;
       skid_valid <= skid_valid_next;
       holding    <= holding_next;
-      in_ready   <= ~skid_valid_next & ~holding_next;
+    end
+  end
+
+  // The ready flop clears as soon as the reset falls, so that the edge after an asserted
+  // reset takes nothing.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ~skid_valid_next & ~holding_next;
     end
   end
 
