@@ -232,7 +232,9 @@ Resets
 The Interface specification ("Resets") gives their polarity, what each one clears and what a reset of one domain alone does.
 
 No order between the resets is required, and each may be asserted or released at any time, also alone in mid-traffic.
-Assertion needs no clock, but release does.
+Assertion needs no clock.
+When ``core_rst_n`` is released, ``core_clk`` and every ``lnk_clk_n`` whose ``lnk_rst_n_n`` is high must run from two cycles before the release to two cycles after it, and when ``lnk_rst_n_n`` is released, so must ``lnk_clk_n`` and ``core_clk``.
+After a core reset the fabric starts every port's sequence numbers at 0 and offers no header from before the reset.
 A partition synchronizes each reset in both of its domains in two stages, and the top's core reset passes one more stage into its ten reset copies, so the top leaves reset three ``core_clk`` edges after the pin rises and a partition two edges after its pin.
 The banks then clear their 128 words, and the spine buffers return the ports' first credits about 134 cycles after the top's synchronizer releases, so lookups start then.
 The fabric ports may take headers before that, and the writes then wait in their port for a credit.

@@ -176,23 +176,29 @@ Plane merge
 ~~~~~~~~~~~
 
 The two planes carry the port's writes with sequence numbers that count up by one, modulo 4096, in any interleaving.
+Each plane carries its own writes in increasing sequence order.
 The merge delivers them in sequence order, one per cycle.
 Let ``head`` be the next sequence number to deliver and ``offset = (seq - head) mod 4096``.
 
-==========================================  ==============================================================
-Header                                      Outcome
-==========================================  ==============================================================
-offset below ``MERGE_DEPTH``                stored, and delivered in order
-offset from ``MERGE_DEPTH`` to 2047         held at its plane by ``ready`` until the head moves close enough
-offset 2048 or more, lost in the last 32    dropped and counted in ``late``
-offset 2048 or more otherwise               dropped and counted in ``dropped``
-offset below ``MERGE_DEPTH``, slot in use   dropped and counted in ``dropped`` (a duplicate)
-kind 1, 2 or 3 reaching the port            dropped and counted in ``dropped``, no sequence used
-==========================================  ==============================================================
+===============================================================================  ======================================================================
+Header                                                                           Outcome
+===============================================================================  ======================================================================
+offset below ``MERGE_DEPTH``                                                     stored, and delivered in order
+offset from ``MERGE_DEPTH`` to 2047                                              waits in its plane's input registers until the head moves close enough
+offset 4064 or more (one of the 32 numbers just behind the head), declared lost  dropped and counted in ``late``
+offset 2048 or more otherwise                                                    dropped and counted in ``dropped``
+offset below ``MERGE_DEPTH``, slot in use                                        dropped and counted in ``dropped`` (a duplicate)
+kind 1, 2 or 3 reaching the port                                                 dropped and counted in ``dropped``, no sequence used
+===============================================================================  ======================================================================
 
-If a header with offset k > 0 is accepted in cycle t and the head is still missing, the head is declared lost in cycle t + ``MERGE_DEPTH`` unless it is accepted by then.
+A plane's input registers take up to two headers in the partition, and two more at the top, before its ``ready`` falls.
+A header beyond the window waits there, and enters the window in the cycle in which the head has come close enough.
+
+If a header with offset k > 0 enters the window in cycle t and the head is still missing, the head is declared lost once ``MERGE_DEPTH`` cycles from t on have passed without a pause (in cycle t + ``MERGE_DEPTH`` when there is none), unless it is accepted by then.
 A head accepted exactly ``MERGE_DEPTH`` cycles after a later header is therefore delivered.
-Each declared loss advances the head by one and is counted in ``lost``, and a later header that has waited ``MERGE_DEPTH`` cycles makes every missing head before it lost, one per cycle.
+The merge pauses in the two cycles after each cycle in which one of the port's configuration packets stands in the top's plane 0 stage (``fab_pl0_held`` of ``uwt_port``), because a write behind the packet reaches the merge that much later.
+Waiting behind a configuration packet therefore adds nothing to a head's loss time, however long the decoder takes to reach the packet.
+Each declared loss advances the head by one and is counted in ``lost``, and a later header that has waited that long makes every missing head before it lost, one per cycle.
 ``MERGE_DEPTH`` is 8, and the window holds exactly that many headers, indexed by the low bits of the sequence number.
 The head bypasses the window whenever its slot is empty.
 After a core reset the head is 0.
@@ -236,6 +242,7 @@ Repeats (claims sent again and looks after the first) take at most one request s
 Due repeats take turns, so that none waits without bound while others repeat.
 Claims sent again are taken in slot order, starting after the slot last sent again, and looks sent again in entry order, starting after the entry last sent again.
 When a claim and a look are both due, the kind that did not take the last repeat goes first.
+The claim and the look to be sent next are each chosen three or more cycles before their request appears on ``req_valid``, and a chosen repeat keeps its place until it is sent, so an entry that falls due after the choice waits for a later turn.
 A repeat is due from 16 cycles after its answer until it is sent. While it is due and no first request of the port waits, at most 31 other repeats of its port are sent (15 claims and 16 looks ahead of a claim, or 15 looks and 16 claims ahead of a look).
 With credits available and no first request waiting, a due repeat is therefore sent within 128 cycles.
 
@@ -278,6 +285,7 @@ Address   Register           Access  Reset     Content
 Reads of unused addresses return 0 with ``refused`` set, and writes to them or to read-only registers are refused and ignored.
 The decoder takes configuration packets from the ports' plane 0 inputs in turn, and answers each with a type 2 response on the requesting port's ``fab_rsp``.
 A configuration packet accepted on plane 0 holds that plane's ``ready`` low until the decoder has taken it, so writes behind it wait at the west edge and writes ahead of it go on to the port.
+The port's merge pauses for as long (see "Plane merge"), so the writes behind the packet are not declared lost, counted in ``lost`` or ``late``, or dropped.
 A register access takes one cycle, a counter read five, and a hash key write up to 33, and a port's next packet is taken only after its previous response has left on ``fab_rsp``.
 A write takes effect before the next packet is taken.
 
@@ -302,6 +310,7 @@ Resets
 
 Resets are active low and asynchronous at the pins, and each level synchronizes each reset in its own domain.
 No port accepts a transfer while the logic behind it is in reset.
+Each ``ready`` falls as soon as its reset pin is asserted, so that nothing is transferred at the first edge after the reset falls, and an item offered then stays with its sender until the reset ends.
 
 =========================  ====================================================================================
 Reset                      Effect
@@ -317,7 +326,7 @@ Reset                      Effect
 =========================  ====================================================================================
 
 An answer queue or hold queue entry dropped by a link reset stays reserved until the answer of its request in flight has returned, so that the answer never lands on a later entry.
-Writes and snoop responses already in the link FIFOs, and snoops whose claim was never sent, are lost at a link reset and not counted.
+Writes and snoop responses already in the link FIFOs, completions in the completion FIFO or its input register, and snoops whose claim was never sent, are lost at a link reset and not counted.
 A write whose lookup was not yet sent is dropped without it.
 A link reset changes nothing in the other ports or in the directory.
 In the first cycle after a reset ends, every port that is ready accepts a transfer.
@@ -332,6 +341,9 @@ Clock          Period       Domain
 ``lnk_clk``    0.9997 ns    link side of one partition (``lnk_clk_n`` at the top)
 ``scan_clk``   10 ns        every flop, shift mode only
 =============  ===========  ================================================
+
+Assertion of a reset needs no clock.
+When ``core_rst_n`` is released, ``core_clk`` and every ``lnk_clk_n`` whose ``lnk_rst_n_n`` is high must run from two cycles before the release to two cycles after it, and when ``lnk_rst_n_n`` is released, so must ``lnk_clk_n`` and ``core_clk``.
 
 In the functional mode ``scan_en`` and ``scan_mode`` are 0.
 In the shift mode the tester drives ``scan_clk`` on all nine clock ports, ``scan_en`` and ``scan_mode`` are 1, resets are held inactive, and clock gates pass the clock.
@@ -372,7 +384,7 @@ Every valid/ready channel transfers in a cycle where both are high.
 Ports of ``uwt_port``
 ---------------------
 
-The fabric and link ports are those of the top without the port number and with single widths.
+The fabric and link ports are those of the top without the port number and with single widths, and ``fab_pl0_held`` is added.
 The rest face the top's spine.
 
 ==========================  ======  =====  ===============================================================
@@ -380,6 +392,7 @@ Port                        Dir     Width  Use
 ==========================  ======  =====  ===============================================================
 ``core_clk``                in      1      core clock
 ``core_rst_n``              in      1      core reset, asynchronous, synchronized inside
+``fab_pl0_held``            in      1      a configuration packet of this port stands in the top's plane 0 stage
 ``lnk_clk``, ``lnk_rst_n``  in      1      link clock and reset, reset synchronized inside
 ``req_valid``               out     1      a request
 ``req_kind``                out     2      0 write, 1 claim, 2 free, 3 look
@@ -398,9 +411,10 @@ Port                        Dir     Width  Use
 ``cfg_key``                 in      11     the hash key
 ``cfg_freeze``              in      1      stop taking snoops
 ``cfg_idle``                out     1      no snoop slot in use, nothing queued or in flight, queues empty
-``cfg_count_select``        in      3      counter to show on ``cfg_count``
+``cfg_count_select``        in      3      counter to show on ``cfg_count``: select k shows the counter at address
+                                           0x10 + 8n + k (0 ``merged`` to 7 ``held``)
 ``cfg_count``               out     16     the selected counter, two cycles after the select
-``cfg_rsp_valid``           in      1      a configuration response for this port
+``cfg_rsp_valid``           in      1      a configuration response for this port, high for one cycle per response
 ``cfg_rsp_msg``             in      64     its payload
 ``cfg_rsp_done``            out     1      a configuration response has left on ``fab_rsp``
 ``scan_en``, ``scan_mode``  in      1      shift enable and test mode

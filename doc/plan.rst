@@ -89,8 +89,9 @@ Port partition
      - The port's eight event counters, read by the decoder through ``cfg_count``.
 
 The merge tolerates ``MERGE_DEPTH`` cycles of plane skew.
-A plane whose next header lies beyond the window is held off by its ready instead of losing the header.
-A missing head is declared lost once a later header has waited ``MERGE_DEPTH`` cycles, and it is counted and never waited for.
+A plane whose next header lies beyond the window waits in its input registers, with its ready low behind them, instead of losing the header.
+A missing head is declared lost once a later header has waited ``MERGE_DEPTH`` cycles in the window, and it is counted and never waited for.
+The cycles in which the top holds the port's plane 0 behind a configuration packet do not count, because the fabric did not cause that skew and the decoder may take any time to reach the packet.
 This follows the reference document "Change to the BSN aligner's memory-mapped wrapper", in its list of generics ("Maximum travel latency of a remote block" and "output data value for missing input blocks"), where a block that misses its latency is given up and replaced instead of waited for.
 A head that finds its slot empty skips the window and saves one cycle.
 
@@ -104,9 +105,9 @@ Top
    * - Unit
      - Function
    * - fabric stage
-     - One registered valid/ready stage with a one-word skid on each of the 8 x 4 fabric channels at the west edge, so that every ready comes from a flop. Headers reach the partition's input register in the next cycle.
+     - One registered valid/ready stage with a one-word skid on each of the 8 x 4 fabric channels at the west edge, so that every ready comes from a flop, gated only by the synchronized reset. Headers reach the partition's input register in the next cycle.
    * - configuration decoder
-     - Takes configuration packets off plane 0 of every port ahead of the partition, holds the registers and answers on the requesting port's ``fab_rsp``. It runs the hash key change with ``cfg_freeze`` and ``cfg_idle``.
+     - Takes configuration packets off plane 0 of every port ahead of the partition, holds the registers and answers on the requesting port's ``fab_rsp``. While a port's packet waits for it, the port's merge pauses (``fab_pl0_held``). It runs the hash key change with ``cfg_freeze`` and ``cfg_idle``.
    * - spine buffers
      - Eight entries per port in the spine beside its partition. A request waits here until its bank grants it, and each grant returns one credit.
    * - request crossbar
@@ -148,7 +149,8 @@ The exception is the top's reset tree: the synchronized core reset is copied int
 Every copy is one stage deep, so all of the top still leaves reset in the same cycle, which the arbiters' shared round count needs.
 A core reset clears the whole tracker, and the banks then clear one word per cycle for 128 cycles before the top returns the ports' credits.
 A link reset of port n empties that port's link FIFOs and drops what was waiting for its device, and it leaves the directory and the other ports alone.
-Writes and snoop responses already in the link FIFOs are lost and not counted.
+Writes and snoop responses already in the link FIFOs, and completions in the completion FIFO or its input register, are lost and not counted.
+Every ready falls with its reset pin, through the synchronized reset, so that the first edge of a reset takes nothing.
 Claims made before a link reset stay until their responses arrive, and those responses free the claims without going to the restarted device.
 The Interface specification gives every effect of each reset and the counter that records each drop.
 
@@ -581,7 +583,8 @@ Bidding again first and the shared priority keep a loser from losing a second ti
 A further gain needs a second bid per port per cycle or more banks, and either one is an architecture change that has not been made.
 
 Repeats (claims sent again and looks after the first) are capped at one slot in four.
-The cap protects the writes from a host that holds claims for a long time, and the workload stays far below it because the claim is normally gone by the first look.
+No write rate is specified while claims are held, beyond repeats taking at most one request slot in four.
+The workload stays far below the cap, because the claim is normally gone by the first look.
 
 A port holds eight credits, and a credit comes back when its request is granted, a few cycles after it is sent.
 Eight credits therefore keep one request per cycle going with several to spare for lost bids.
@@ -760,5 +763,16 @@ c0aedde     Claims sent again are taken in slot order from  A host that holds se
             register nor the request register holds one.    picked, and the same model saw 33 repeats ahead of a
                                                             due one against the specified 31. With the change it
                                                             sees 31 and a longest wait of 127 cycles.
+6cb3c06     Every ready driven by a flop with a             A bench check of the Interface specification ("Resets")
+            synchronous reset (partition plane, snoop,      found each such ready still high at the first edge after
+            completion and snoop response inputs, the       its reset fell between two edges, so the item taken there
+            top's plane and snoop response channels) is     was cleared with its stage and lost.
+            gated by its synchronized reset.
+6cb3c06     The top flags each port's plane 0 hold behind   Writes that the fabric offered without skew were declared
+            a configuration packet on the new partition     lost while a packet waited for the decoder (a second
+            input ``fab_pl0_held``, and the merge does not  packet, another port's counter read, a stalled
+            count the flagged cycles, delayed by two,       ``fab_rsp``): 2 heads per port for two back-to-back
+            toward a loss.                                  reads, and 44 over eight ports for one counter read on
+                                                            each.
 ==========  ==============================================  ==========================================================
 

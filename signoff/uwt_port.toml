@@ -109,7 +109,7 @@ reason = "the raw core reset enters reset synchronizers in both domains"
 [[crossing]]
 scheme = "qualified"
 from = ["snoop_fifo.g_word[*].stored", "snoop_response_fifo.g_word[*].stored", "write_fifo.g_word[*].stored", "completion_fifo.g_word[*].stored"]
-reason = "FIFO words are written a cycle ahead of the write pointer and read only where the synchronized pointer shows them full"
+reason = "A FIFO word and its write pointer change at the same write edge, and the read side uses the word only once that pointer has passed the two-stage synchronizer, at least two read edges later; the constraints bound the word paths at 1,000 ps"
 
 [[allow]]
 what = "latch"
