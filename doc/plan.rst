@@ -105,7 +105,7 @@ Top
    * - Unit
      - Function
    * - fabric stage
-     - One registered valid/ready stage with a one-word skid on each of the 8 x 4 fabric channels at the west edge, so that every ready comes from a flop, gated only by the synchronized reset. Headers reach the partition's input register in the next cycle.
+     - One registered valid/ready stage with a one-word skid on each of the 8 x 4 fabric channels at the west edge, so that every ready comes from a flop. Headers reach the partition's input register in the next cycle.
    * - configuration decoder
      - Takes configuration packets off plane 0 of every port ahead of the partition, holds the registers and answers on the requesting port's ``fab_rsp``. While a port's packet waits for it, the port's merge pauses (``fab_pl0_held``). It runs the hash key change with ``cfg_freeze`` and ``cfg_idle``.
    * - spine buffers
@@ -150,7 +150,7 @@ Every copy is one stage deep, so all of the top still leaves reset in the same c
 A core reset clears the whole tracker, and the banks then clear one word per cycle for 128 cycles before the top returns the ports' credits.
 A link reset of port n empties that port's link FIFOs and drops what was waiting for its device, and it leaves the directory and the other ports alone.
 Writes and snoop responses already in the link FIFOs, and completions in the completion FIFO or its input register, are lost and not counted.
-Every ready falls with its reset pin, through the synchronized reset, so that the first edge of a reset takes nothing.
+Every ready flop at a port clears asynchronously with its synchronized reset, so that a ready falls with its reset pin and the first edge of a reset takes nothing. These few flops carry no scan, like the synchronizers.
 Claims made before a link reset stay until their responses arrive, and those responses free the claims without going to the restarted device.
 The Interface specification gives every effect of each reset and the counter that records each drop.
 
@@ -763,11 +763,12 @@ c0aedde     Claims sent again are taken in slot order from  A host that holds se
             register nor the request register holds one.    picked, and the same model saw 33 repeats ahead of a
                                                             due one against the specified 31. With the change it
                                                             sees 31 and a longest wait of 127 cycles.
-6cb3c06     Every ready driven by a flop with a             A bench check of the Interface specification ("Resets")
-            synchronous reset (partition plane, snoop,      found each such ready still high at the first edge after
-            completion and snoop response inputs, the       its reset fell between two edges, so the item taken there
-            top's plane and snoop response channels) is     was cleared with its stage and lost.
-            gated by its synchronized reset.
+6cb935c     Every ready flop at a port (partition plane,    A bench check of the Interface specification ("Resets")
+            snoop, completion and snoop response inputs,    found each such ready still high at the first edge after
+            the top's plane and snoop response channels)    its reset fell between two edges, so the item taken there
+            clears asynchronously with its synchronized     was cleared with its stage and lost. Gating the pins
+            reset.                                          instead (6cb3c06) put the reset's buffer tree into the
+                                                            link outputs' budget (-113.5 ps at SS after global route).
 6cb3c06     The top flags each port's plane 0 hold behind   Writes that the fabric offered without skew were declared
             a configuration packet on the new partition     lost while a packet waited for the decoder (a second
             input ``fab_pl0_held``, and the merge does not  packet, another port's counter read, a stalled
