@@ -823,59 +823,14 @@ if {$eco_full_reroute && [info exists route_end_iteration]} {
   set eco_route_iterations $route_end_iteration
 }
 set stage_start [clock seconds]
-# The router can stop in a later pass with DRT-1231 on a scan input whose
-# access the routes around it have closed (runs/port_eco.rst, and the third
-# pass of route_port_12). The wires of that cell's nets and of its
-# neighbours' go too, and the route runs again, at most twice. If it still
-# stops, the Vt swaps' database stands.
-# The router's messages are copied into a string as well, since the error
-# that the catch returns holds only the message's number.
-set route_attempts 0
-while {1} {
-  utl::teeStringBegin
-  set route_failed [catch {detailed_route -output_drc $out/reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations} message]
-  set route_output [utl::teeStringEnd]
-  if {!$route_failed} {
-    break
-  }
-  incr route_attempts
-  set blocked NULL
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $route_output]
-  if {[llength $pins] > 0} {
-    set name [lindex $pins end]
-    set blocked [$block findInst $name]
-    if {$blocked eq "NULL"} {
-      set blocked [$block findInst [string map {\\ {}} $name]]
-    }
-  }
-  if {$route_attempts > 2 || $blocked eq "NULL"} {
-    set channel [open $report a]
-    puts $channel "\nRerouting ECO stopped ($message), Vt swaps only, wires as routed"
-    close $channel
-    exit
-  }
-  set box [$blocked getBBox]
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $dbu || [$other xMin] > [$box xMax] + $dbu
-        || [$other yMax] < [$box yMin] - $dbu || [$other yMin] > [$box yMax] + $dbu} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      dict set touched [$net getName] $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-  }
-  utl::warn FLW 183 "detailed route stopped ($message) at [$blocked getName], $cleared more nets cleared, attempt [expr {$route_attempts + 1}]"
+# Twice the router stopped in its third pass with DRT-1231 on two scan
+# inputs beside changed cells (runs/port_eco.rst). The Vt swaps' database
+# then stands.
+if {[catch {detailed_route -output_drc $out/reports/6_3_eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations} message]} {
+  set channel [open $report a]
+  puts $channel "\nRerouting ECO stopped ($message), Vt swaps only, wires as routed"
+  close $channel
+  exit
 }
 set route_seconds [expr {[clock seconds] - $stage_start}]
 
