@@ -735,3 +735,36 @@ DRC and routing do not exist yet at this stage.
      - not reached
      - n/a
      - top_clock_north.rst
+   * - route_port_11
+     - 6cb3c06
+     - uwt_port
+     - global route, then stopped: the ready pins gated by the synchronized reset missed the link output budget
+     - -113.5 (SS, GRT, repaired)
+     - -3,869.1
+     - FF -14.6 ps (GRT)
+     - none
+     - not reached
+     - n/a
+     - ready_reset_plane0_hold.rst
+   * - route_port_12
+     - 6cb935c
+     - uwt_port
+     - detailed route; ECO route stopped with DRT-1231 and the stage kept its Vt swaps only; a second ECO with retries (7603bc8, taken back) ended with 2,003 violations
+     - -40.5 routed, -13.4 after the ECO's Vt swaps
+     - -210.8
+     - SS +20.5, FF -1.5 ps
+     - none
+     - 2 (M3, main route)
+     - 5,250.9 after the tree
+     - port_route_s16.rst
+   * - port_full_reroute_s16
+     - 3ea3084
+     - uwt_port
+     - trial: the ECO of route_port_12 with every net routed again from the global routes; cut off by the end of the session
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - n/a
+     - port_route_s16.rst

@@ -9,9 +9,12 @@ Each port is a hardened partition (`uwt_port`, eight copies), and the top (`uwt_
 
 The routed top of run final_top_7 (commit c97d190), with the eight partitions in two rows and the banks along the spine between them.
 
-**Status.** The partition `uwt_port` is signed off: rebuilt from an empty build folder (route_port_10, commit 11937fb), its sign-off run signoff_port_6 on commit ae0490d ended SIGNOFF PASS with 27 checks passing (`runs/port_route_s15.rst`). This was a build of the partition alone, not yet a `make signoff` of both levels from a clean checkout.
-The top `uwt_top` is not signed off: it has been placed and clocked on those partition views with the tree from the north pin (cts_top_10, commit 578ba2d), and has not been routed again.
-Its last routed layout and sign-off (final_top_7, signoff_top_6, commit c97d190) hold the partition of route_port_8 and the tree from the west pin, so the top's figures below come from there unless a row says otherwise, and every miss of the top stands in `signoff/pending`.
+**Status.** Neither level is signed off on the present RTL.
+Commit 6cb935c changed the RTL of both levels: every ready flop at a port now clears with its reset, and a port's merge pauses while the top holds its plane 0 behind a configuration packet (`runs/ready_reset_plane0_hold.rst`).
+The bench and sign-off's function groups pass on it (local CI on 947f565, 10 of 10 steps).
+The partition was rebuilt on it through detailed routing (route_port_12), but its ECO route stopped with DRT-1231, so the build did not reach GDS and has no sign-off run (`runs/port_route_s16.rst`).
+The partition's figures below therefore come from route_port_10 and signoff_port_6 (SIGNOFF PASS, 27 checks) on the RTL before the change, and the top's from final_top_7 and signoff_top_6 on older RTL still, unless a row says otherwise.
+Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -46,16 +49,18 @@ The detail of every figure is in `runs/`, whose `runs/README.rst` lists the runs
 Closed, with the layouts of the runs above:
 
 - the Interface specification, the plan, the review table, the integration notes and the two protocol models (`make model`)
-- the RTL of both levels at full size, frozen at 6a7cacd with four later changes whose reasons the plan gives ("RTL freeze")
-- the testbench and its reference model, whose twelve runs pass on their functional checks, with coverage and mutants above their bars
+- the RTL of both levels at full size, frozen at 6a7cacd with six later changes whose reasons the plan gives ("RTL freeze"), the last two (6cb3c06, 6cb935c) for readies at a reset's first edge and writes lost behind plane 0 packets
+- the testbench and its reference model, whose twelve runs pass on their functional checks, with coverage and mutants above their bars; its reset and configuration runs hold items valid across a reset's first edge and put configuration packets inside two-plane write streams, and both phases failed on the RTL before 6cb935c
 - the constraints of both modes, with the link budgets counted from the clock's edge at each level's pin
 - scan insertion and stitching at both levels, the partitions' chain 3 ending on `core_clk` flops after a lockup latch
-- the partition from an empty build folder through routing, an ECO route that left no fault, a late Vt pass, fill, GDS and views, with setup and hold met at every corner, the gate-level runs passing, 8.05 mW at TT and 0.42% static drop (route_port_10, signoff_port_5 and signoff_port_6)
+- on the RTL before 6cb935c, the partition from an empty build folder through routing, an ECO route that left no fault, a late Vt pass, fill, GDS and views, with setup and hold met at every corner, the gate-level runs passing, 8.05 mW at TT and 0.42% static drop (route_port_10, signoff_port_5 and signoff_port_6)
 - the top through routing, an ECO that routes every net again, a late Vt pass, fill, GDS and views, with setup at every corner, routing, DRC, LVS and the macro views passing in sign-off
 - the project's own checks, each seen to fail on a bad input from `tests/cases/`: the scan shift simulation (passing on the four chains of route_port_10, chain 3 through its lockup latch, and on the 36 chains of final_top_7), the four-state simulation, flat timing with the clock targets (failing), the check of hold buffers, SLVT and utilization (passing) and the floorplan check
 
 Open, with every miss in `signoff/pending`:
 
+- Neither level has been laid out to the end on the RTL of 6cb935c. The partition's build (route_port_12) reached its detailed route at -40.5 ps setup and 2 faults, and its ECO route stopped in the third pass with DRT-1231 on an untouched scan input. A retry that cleared the wires around the blocked pin got past it but ended with 2,003 violations and was taken back, so the stage again keeps only its Vt swaps when the route stops, which leaves 2 M3 faults and -1.5 ps of hold at FF. The top has not been built on this RTL at all.
+- The bench watches only the top's pins, so the partition's own fabric-side readies at a reset's first edge are not observed; the top's fabric stage, which the same reset clears, stands in front of them.
 - The write rate reaches 977 per mille against 980. Three attempts missed it (credits and spine buffer, rebid priority, a second bid per port), and closing it needs two answers per port per cycle or more banks. Since commit 8f94963 the workload run fails only on a functional error and sign-off's goal judges the rate, and the partition's sign-off now computes power and IR drop from it.
 - `core_clk` missed 600 ps and 100 ps across the levels on the tree from the west pin. The tree from the north pin (commit 15be301) reaches the partition pins after about 270 ps and, on estimated wires, puts the registers of both levels within 486.8 to 579.9 ps at SS (cts_top_10), which the routed top and flat timing must still confirm. Its global route only converged once no clock net carried the double-spacing rule (commit 578ba2d, `runs/top_clock_north.rst`).
 - The top misses hold by 3.0 ps at FF on two scan inputs, the slew limit on 31 pins at SS and the clock slew limit at TT on 78 register clock pins, and each needs new wires. Its shift output hold misses by up to 60.5 ps on the partitions' chain 3 outputs, which the lockup latch and its tail of `core_clk` flops are meant to meet, but the top has not yet been routed on a partition that has them.
