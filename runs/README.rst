@@ -761,10 +761,10 @@ DRC and routing do not exist yet at this stage.
      - 3ea3084
      - uwt_port
      - trial: the ECO of route_port_12 with every net routed again from the global routes; cut off by the end of the session
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
+     - not reported
+     - not reported
+     - not reported
+     - none reported
+     - 11,532, then 1,555 after two passes; 1,330 halfway through the third, no DRT-1231 by then
      - n/a
      - port_route_s16.rst

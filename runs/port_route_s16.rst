@@ -48,7 +48,8 @@ That is far worse than the two faults of the fallback, so the retry was taken ba
 Each attempt started again from the first pass, whose count grew from attempt to attempt (3,848, 5,001 and 6,154 violations), so the wires of a stopped attempt are probably not all discarded; this was not looked at further.
 Why every stop falls in the third pass and on a scan input was not found either.
 
-A trial of the ECO with a route of every net from the global routes (``eco_full_reroute``, trial port_full_reroute_s16 on the same detailed route) was started at the end of the session; see the run table for how far it got.
+A trial of the ECO with a route of every net from the global routes (``eco_full_reroute``, trial port_full_reroute_s16 on the same detailed route) was started at the end of the session at 8 threads.
+Its route of 29,421 nets found 11,532 violations in the first pass and 1,555 in the second, and at the stop it was halfway through the third pass with 1,330 and no DRT-1231 so far; it did not finish, so its slack and final count are not known.
 
 Not run
 -------
