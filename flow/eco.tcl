@@ -735,11 +735,16 @@ foreach inst [$block getInsts] {
 set changed [llength $changed_insts]
 
 # Wires to route again
-# A level that sets eco_full_reroute routes every signal net again, as its
-# route stage does (flow/uwt_top.tcl gives the reason). Elsewhere the nets of
-# the changed cells and of their neighbours go.
+# Every signal net is routed again, as the route stage does, unless a level
+# sets eco_full_reroute to 0; then the nets of the changed cells and of their
+# neighbours go. flow/uwt_top.tcl gives the top's reason. On the partition,
+# with only those nets destroyed, the router stopped with DRT-1231 (a pin
+# without access point) on untouched scan inputs in the ECOs of route_port_12,
+# and again after the wires around the blocked pin were cleared
+# (runs/port_route_s16.rst). A route of every net ran two passes and half a
+# third with no such stop (trial port_full_reroute_s16).
 if {![info exists eco_full_reroute]} {
-  set eco_full_reroute 0
+  set eco_full_reroute 1
 }
 if {$eco_full_reroute} {
   foreach net [$block getNets] {
