@@ -823,9 +823,14 @@ global_route -allow_congestion -congestion_report_file $out/reports/6_3_eco_cong
 # Detailed route
 # The touched nets are routed, and the later passes also work on the
 # violations left by the main route.
+# A route of every net runs the route stage's passes and up to seven more;
+# the router ends by itself once no violation is left. On the partition the
+# five passes of its route stage left 15 violations (11,532, 1,555, 1,225, 53
+# and 15 after each pass, route_port_13's first ECO), and the last two passes
+# took under nine minutes together.
 set eco_route_iterations [dict get {uwt_port 6 uwt_top 3} $level]
 if {$eco_full_reroute && [info exists route_end_iteration]} {
-  set eco_route_iterations $route_end_iteration
+  set eco_route_iterations [expr {$route_end_iteration + 7}]
 }
 set stage_start [clock seconds]
 # Twice the router stopped in its third pass with DRT-1231 on two scan
