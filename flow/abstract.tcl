@@ -46,6 +46,58 @@ if {$corner eq "SS"} {
     odb::dbObstruction_create $block $layer $x1 $y1 $x2 $low
     odb::dbObstruction_create $block $layer $x1 $high $x2 $y2
   }
+  # Pin edges
+  # write_abstract_lef adds the level's own wires beyond the fences. A pin
+  # whose stub stood alone got an obstruction one wire wide over its inner
+  # end, and that sliver's end-of-line keep-out covered the rest of the pin,
+  # so the top's router found no access point (DRT-0073 on fab_pl0_held, run
+  # route_top_9). On each pin layer of each edge that holds pins, a strip from
+  # one minimum width inside the pins' inner end to the fence gives every pin
+  # the shape that pins in a row already had. The top has no wire there.
+  set strips [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$box xMin] == [$die xMin]} {
+          set edge left
+          set depth [expr {[$box xMax] - [$die xMin]}]
+        } elseif {[$box xMax] == [$die xMax]} {
+          set edge right
+          set depth [expr {[$die xMax] - [$box xMin]}]
+        } elseif {[$box yMin] == [$die yMin]} {
+          set edge bottom
+          set depth [expr {[$box yMax] - [$die yMin]}]
+        } elseif {[$box yMax] == [$die yMax]} {
+          set edge top
+          set depth [expr {[$die yMax] - [$box yMin]}]
+        } else {
+          utl::error FLW 230 "pin [$bterm getName] lies on no edge of the die"
+        }
+        set key [list $edge [$layer getName]]
+        set start [expr {$depth - [$layer getWidth]}]
+        if {![dict exists $strips $key] || $start < [dict get $strips $key]} {
+          dict set strips $key $start
+        }
+      }
+    }
+  }
+  dict for {key start} $strips {
+    lassign $key edge layer_name
+    set layer [$tech findLayer $layer_name]
+    switch $edge {
+      left {odb::dbObstruction_create $block $layer [expr {[$die xMin] + $start}] $y1 $x1 $y2}
+      right {odb::dbObstruction_create $block $layer $x2 $y1 [expr {[$die xMax] - $start}] $y2}
+      bottom {odb::dbObstruction_create $block $layer $x1 [expr {[$die yMin] + $start}] $x2 $y1}
+      top {odb::dbObstruction_create $block $layer $x1 $y2 $x2 [expr {[$die yMax] - $start}]}
+    }
+    utl::info FLW 231 [format "pin strip on %s, %s edge, from %.3f um" $layer_name $edge \
+      [expr {double($start) / [$block getDbUnitsPerMicron]}]]
+  }
+
   set top_number [[$tech findLayer $max_routing_layer] getRoutingLevel]
   foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_number} {

@@ -105,6 +105,17 @@ views-$(1): build/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/vie
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
+# Pin access of the partition's abstract where the top places it
+# A pin without an access point stops the top's route stage only after its
+# placement, tree and global route (run route_top_9), so the views stage
+# checks it. A failing report stays as .new beside the target.
+build/uwt_port/views/uwt_port_pin_access.txt: build/uwt_port/views/uwt_port.lef \
+		scripts/check_pin_access.tcl flow/uwt_top.tcl flow/platform.tcl
+	REPORT=$@.new $(OPENROAD_RUN) -log build/uwt_port/logs/7_pin_access.log scripts/check_pin_access.tcl
+	mv $@.new $@
+
+views-uwt_port: build/uwt_port/views/uwt_port_pin_access.txt
+
 # Hand-off files
 define handoff_rule
 handoff-$(1): build/$(1)/6_final.gds views-$(1)

@@ -4,7 +4,8 @@ OPENROAD_RUN = $(OPENROAD) -no_splash -threads 4 -exit
 PHYSICAL_SCRIPTS := flow/load.tcl flow/platform.tcl
 CORNERS := SS TT FF
 PARTITION_VIEWS := build/uwt_port/views/uwt_port.lef \
-	$(foreach corner,$(CORNERS),build/uwt_port/views/uwt_port_$(corner).lib)
+	$(foreach corner,$(CORNERS),build/uwt_port/views/uwt_port_$(corner).lib) \
+	build/uwt_port/views/uwt_port_pin_access.txt
 
 .PRECIOUS: build/%/2_floorplan.md5 build/%/2_floorplan.odb build/%/2_scan.md5 \
 	build/%/2_scan.odb build/%/3_pdn.md5 build/%/3_pdn.odb build/%/4_place.md5
