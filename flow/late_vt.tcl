@@ -95,6 +95,20 @@ report_slack $report "Before the late Vt pass, extracted"
 set vt_db $out/6_4_vt_in.odb
 set vt_output $out/6_4_vt.odb
 set vt_start_router 1
+
+# Registers
+# Here registers take a faster flavour at both levels, where the ECO lets
+# them do so at the top only. On the partition of route_port_13 sign-off
+# missed setup at SS by 4.9 ps on nine endpoints after this pass, at
+# plane0_header[58] behind fab_pl0_hdr[70]; the path's gates were SLVT
+# already or got slower as SLVT (their input pins load the stage before),
+# and only the register's own setup time was left: its LVT flavour gave the
+# path +6.6 ps with 24 ps of hold through it at the worst corner.
+set register_rule {set swap_registers [dict get {uwt_port 0 uwt_top 1} $level]}
+if {[string first $register_rule $vt_passes] < 0} {
+  utl::error FLW 232 "flow/eco.tcl's Vt passes no longer set swap_registers as this stage expects"
+}
+set vt_passes [string map [list $register_rule {set swap_registers 1}] $vt_passes]
 eval $vt_passes
 
 # Flavour count
