@@ -460,12 +460,16 @@ def library_modules(paths):
     return library
 
 
-def reset_copies(design, level, candidates, synchronizers):
-    """Flops of the level's own module that copy a synchronized reset.
+def reset_copies(design, level, candidates, synchronizers, cleared=False):
+    """Flops of the level's own module whose reset pin a reset synchronizer drives.
 
     A copy has D tied high and its reset pin driven by a reset synchronizer's
     output through a few gates (buffers and the scan_mode override), so it is
     one more synchronizer stage and stays off the chains like the others.
+    With cleared, the flops of any D whose reset pin is so driven are found:
+    the ready flops that clear with their synchronized reset (RTL of commit
+    6cb935c). The kit has no scan flop with an asynchronous reset, so they
+    stay off the chains by design, and the trace names them.
     """
     module = design.modules[level]
     drivers = design.driver_map(module)
@@ -495,7 +499,7 @@ def reset_copies(design, level, candidates, synchronizers):
                 for bit, input_net in design.connections(module, source[0][1]).items():
                     if design.direction(cell, bit.split("[")[0]) == "input":
                         pending.append((input_net, depth + 1))
-        if tied and reaches:
+        if reaches and (tied or cleared):
             found.append(flop)
     return found
 
@@ -638,10 +642,15 @@ def main():
     lockup = {latch for chain in chains for latch in chain["latches"]}
     synchronizers = sorted(flop for flop in other if re.search(r"reset.*\.stages\[", flop))
     copies = reset_copies(design, args.level, sorted(set(other) - set(synchronizers) - lockup), synchronizers)
-    stray = sorted(set(other) - set(synchronizers) - lockup - set(copies))
+    cleared = reset_copies(design, args.level, sorted(set(other) - set(synchronizers) - lockup - set(copies)),
+                           synchronizers, cleared=True)
+    stray = sorted(set(other) - set(synchronizers) - lockup - set(copies) - set(cleared))
     if copies:
         print(f"trace: {len(copies)} reset copies outside the chains, each a flop with D tied high"
               f" whose reset comes from a reset synchronizer")
+    if cleared:
+        print(f"trace: {len(cleared)} flops outside the chains by design, cleared asynchronously by a reset"
+              f" synchronizer: {', '.join(cleared)}")
     print(f"trace: {len(scan)} scan flops, {len(reached)} on chains, {len(missed)} on none,"
           f" {len(twice)} on two; {len(synchronizers)} reset synchronizer flops outside")
     for label, names in (("on no chain", missed), ("on two chains", twice),

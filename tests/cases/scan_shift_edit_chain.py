@@ -11,20 +11,24 @@ mode, source, target = sys.argv[1:]
 with open(source) as handle:
     text = handle.read()
 
-# stray ties D of the first reset copy (an asynchronous-reset flop that
-# copies the synchronized reset) low, so it no longer copies a reset and
-# the trace must count it as a flop left off the chains.
+# stray ties the reset pin of the first asynchronous-reset flop that is not
+# a reset synchronizer's stage (a reset copy, or a ready flop that clears
+# with its synchronized reset) high, so its reset no longer comes from a
+# synchronizer and the trace must count it as a flop left off the chains.
 if mode == "stray":
-    copy = re.compile(r"(?m)^\s*DFFASRHQN\w+\s+(\\\S*reset_n\S*\s|\S*reset_n\S*)\s*\((.*?)\);", re.S)
-    found = sorted(copy.finditer(text), key=lambda match: match.group(1).strip())
+    flop = re.compile(r"(?m)^\s*DFFASRHQN\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S)
+    found = sorted((match for match in flop.finditer(text) if ".stages[" not in match.group(1)),
+                   key=lambda match: match.group(1).strip())
     if not found:
-        sys.exit(f"{source}: no reset copy to edit")
+        sys.exit(f"{source}: no asynchronous-reset flop outside the synchronizers to edit")
     match = found[0]
     start, end = match.span(2)
-    connections = re.sub(r"\.D\([^()]*\)", ".D(1'b0)", text[start:end], count=1)
+    connections, count = re.subn(r"\.RESETN\([^()]*\)", ".RESETN(1'b1)", text[start:end], count=1)
+    if count != 1:
+        sys.exit(f"{source}: {match.group(1).strip()} has no RESETN pin")
     with open(target, "w") as handle:
         handle.write(text[:start] + connections + text[end:])
-    print(f"{match.group(1).strip()}: D tied low")
+    print(f"{match.group(1).strip()}: RESETN tied high")
     sys.exit(0)
 
 flop = re.compile(r"(?m)^\s*SDFH\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S)
