@@ -298,7 +298,7 @@ Remaining misses
 ----------------
 
 Each miss stands as a row of ``signoff/pending``, under the key given here, with its cause.
-The top's rows were measured on the partition of route_port_8 and the top of final_top_7 (RTL of bdf1ac4), except where the run says otherwise. The partition's rows come from route_port_12, its build on the RTL of 6cb935c, which stopped at the ECO stage.
+The top's rows were measured on the partition of route_port_8 and the top of final_top_7 (RTL of bdf1ac4), except where the run says otherwise. The partition's rows come from route_port_13 and signoff_port_8, its layout and sign-off on the RTL of 6cb935c.
 
 .. list-table::
    :header-rows: 1
@@ -340,18 +340,12 @@ The top's rows were measured on the partition of route_port_8 and the top of fin
    * - ``uwt_top:ir``
      - not computed, for the same reason
      - signoff_top_6
-   * - ``uwt_port:rebuilt``
-     - the partition's build on the RTL of 6cb935c stopped at the ECO stage, so it has no GDS, views or sign-off
-     - route_port_12
    * - ``uwt_port:routing``
-     - 2 M3 faults of the main route stand, since the ECO's route stops with DRT-1231 and the stage keeps only its Vt swaps
-     - route_port_12
-   * - ``uwt_port:slack:hold/func/FF``
-     - -1.5 ps at FF on the main route with the ECO's Vt swaps only
-     - route_port_12
+     - one M4 fault between a router patch of a signal wire and the M4 landing of a VDD rail-to-strap via, which the router's own check did not report
+     - signoff_port_8 on route_port_13
    * - ``uwt_top:levels``
-     - the top has not been rebuilt on the RTL of 6cb935c or on a partition of it
-     - final_top_7
+     - the top has not been laid out on the RTL of 6cb935c: its first build stopped at detailed routing on the partition abstract's pin ``fab_pl0_held`` (DRT-0073), since mended
+     - route_top_9
    * - ``uwt_top_clock_tree``
      - tree from the north pin, registers of both levels within 486.8 to 579.9 ps at SS on estimated wires, not yet routed
      - cts_top_10

@@ -768,3 +768,47 @@ DRC and routing do not exist yet at this stage.
      - 11,532, then 1,555 after two passes; 1,330 halfway through the third, no DRT-1231 by then
      - n/a
      - port_route_s16.rst
+   * - route_top_9
+     - 08813f3
+     - uwt_top
+     - floorplan to global route on route_port_12's views; detailed route stopped in pin access with DRT-0073 on every partition's fab_pl0_held
+     - -65.0 (SS, GRT, repaired)
+     - -2,045.5
+     - SS +18.5, FF -10.7 ps (GRT)
+     - none
+     - not reached
+     - 11,082.1 at placement
+     - port_route_s17.rst
+   * - route_port_13
+     - 08813f3, d2317c3, e073551, e0f26d1
+     - uwt_port
+     - ECO on route_port_12's detailed route with every net routed again (seven passes, 0 violations), late Vt pass with registers, fill, GDS, views with pin strips and the pin-access check, reports, own checks
+     - +5.0 after late Vt, +2.8 in the final report (SS); -14.2 after the ECO's route
+     - 0
+     - SS +25.8, TT +13.6, FF +3.1 ps; buffers 5.23% of area
+     - none
+     - 0 by the router; 1 M4 fault against a VDD via landing in sign-off
+     - 5,241.4
+     - port_route_s17.rst
+   * - signoff_port_7
+     - d2317c3
+     - uwt_port
+     - full sign-off (``--record``) of route_port_13 before the late pass took registers: SIGNOFF FAIL, 25 checks passing
+     - -4.871 (SS, 9 endpoints)
+     - -13.98
+     - FF +3.1 ps
+     - n/a
+     - 1 M4 fault (open on its row)
+     - 5,241.4
+     - port_route_s17.rst
+   * - signoff_port_8
+     - e0f26d1 (rows of this commit)
+     - uwt_port
+     - full sign-off (``--record``) of route_port_13: SIGNOFF OPEN, 26 checks passing, routing open on its pending row
+     - +2.848 (SS)
+     - 0
+     - +3.124 ps
+     - n/a
+     - 1 M4 fault (open); DRC deck clean beyond a stock block's
+     - 5,241.4
+     - port_route_s17.rst
