@@ -812,3 +812,14 @@ DRC and routing do not exist yet at this stage.
      - 1 M4 fault (open); DRC deck clean beyond a stock block's
      - 5,241.4
      - port_route_s17.rst
+   * - route_top_10
+     - e0f26d1
+     - uwt_top
+     - floorplan to clock tree on route_port_13's views; route stage stopped at the end of the session
+     - -8.4 (SS, after the tree's repair)
+     - -663.4
+     - SS +27.5, FF +7.4 ps (estimated)
+     - not reached
+     - not reached
+     - 11,080.0 at placement
+     - port_route_s17.rst

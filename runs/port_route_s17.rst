@@ -83,7 +83,7 @@ The net's M4 wire ends at x = 39.249 µm on the track at y = 8.940 µm, and the 
 This is the same family as the M3 faults of ``runs/port_m3_spacing.rst``: a signal shape on the first track beside a rail, against the landing of a rail-to-strap stack.
 
 A trial routed the net again on the ECO's database (trial fix14001: its wire destroyed, a global route of every net for the guides, then the detailed router at 4 threads).
-The router did not keep to that net: its first pass worked over the whole block (733 violations at 90% of it), and it had not finished when this record was written, so no fix was taken from it.
+The router did not keep to that net: its first pass worked over the whole block (848 violations at 70% of it), and it then stopped with ``DRT-1231`` (no access point) on ``snoop_response_fifo.g_word[4].stored[5]``'s D pin, as the neighbour-only ECOs of route_port_12 had, so no fix came from it.
 The fault therefore stands, under the pending row uwt_port:routing.
 
 The top, route_top_9
@@ -125,5 +125,15 @@ It also adds ``scripts/check_pin_access.tcl`` to the views stage: the abstract i
 
 The top's stages from its floorplan depend on the partition's views, so the top is built again on those of route_port_13.
 
-The top's rebuild on route_port_13's views (run route_top_10, ``make build/uwt_top/6_2_route.odb`` on the flow of e0f26d1) was started late in the session; STAGE_REACHED
-It has no figures in this record.
+The top's rebuild on route_port_13's views (run route_top_10, ``make build/uwt_top/6_2_route.odb`` on the flow of e0f26d1) was started late in the session and reached the end of its clock tree stage; its route stage was stopped at once for the end of the session.
+
+.. code-block:: text
+
+   placement          83,118 cells, 11,080.0 um2, utilization 49.2%, setup -168.1 ps (ideal clocks)
+   clock tree         target 520.7 ps; 273 delay buffers
+                      top registers 510.8 to 573.9 ps (mean 528.3 ps); partition pins 263.2 to 270.7 ps
+                      estimated flat insertion 481.3 to 536.9 ps at the partition flops
+                      after repair: setup -8.4 ps (TNS -663.4 ps), hold +27.5 ps at SS and +7.4 ps at FF,
+                      4,037 hold buffers (3.46% of the cell area)
+
+These are estimates on the tree's wires; the top has no route, flat timing or sign-off on this RTL.

@@ -13,7 +13,7 @@ The routed top of run final_top_7 (commit c97d190), with the eight partitions in
 Commit 6cb935c changed the RTL of both levels: every ready flop at a port now clears with its reset, and a port's merge pauses while the top holds its plane 0 behind a configuration packet (`runs/ready_reset_plane0_hold.rst`).
 The bench and sign-off's function groups pass on it.
 The partition was laid out on it to GDS and views (route_port_13, flow of e0f26d1), and its sign-off (signoff_port_8) ended SIGNOFF OPEN with 26 checks passing: setup, hold, power, IR drop, DRC, LVS and the gate-level runs pass, and one M4 routing fault against a VDD via landing stands under a pending row (`runs/port_route_s17.rst`).
-The top's first build on this RTL (route_top_9) stopped at its detailed route, because the partition's abstract gave the new pin `fab_pl0_held` no access point; the abstract was mended (e073551), and the top is being built again on route_port_13's views, with no layout or sign-off yet.
+The top's first build on this RTL (route_top_9) stopped at its detailed route, because the partition's abstract gave the new pin `fab_pl0_held` no access point; the abstract was mended (e073551), and the top's rebuild on route_port_13's views (route_top_10) reached its clock tree, with no route or sign-off yet.
 The partition's figures below come from route_port_13 and signoff_port_8 on the present RTL, and the top's from final_top_7 and signoff_top_6 on older RTL, unless a row says otherwise.
 Every miss stands in `signoff/pending`.
 
@@ -60,7 +60,7 @@ Closed, with the layouts of the runs above:
 
 Open, with every miss in `signoff/pending`:
 
-- The partition on the RTL of 6cb935c has one M4 fault in sign-off's routing check: a patch that the router added to a signal wire reaches over the M4 landing of a VDD rail-to-strap via, where the router's own check saw none (signoff_port_8). It is of the family of `runs/port_m3_spacing.rst`; a trial that routed the net again did not finish in the session. The partition therefore stands at SIGNOFF OPEN.
+- The partition on the RTL of 6cb935c has one M4 fault in sign-off's routing check: a patch that the router added to a signal wire reaches over the M4 landing of a VDD rail-to-strap via, where the router's own check saw none (signoff_port_8). It is of the family of `runs/port_m3_spacing.rst`; a trial that routed the net again stopped with DRT-1231 on an untouched pin. The partition therefore stands at SIGNOFF OPEN.
 - The top has not been laid out on the RTL of 6cb935c. Its first build (route_top_9) reached global route at -65.0 ps setup and -10.7 ps hold at FF after repair, and its detailed route stopped with DRT-0073 on the partitions' new pin `fab_pl0_held`. The partition's abstract now has pin strips and the views stage checks pin access (e073551); the top is rebuilt on those views.
 - Five ready flops per partition that clear asynchronously with their synchronized reset are off the scan chains by design, since the kit has no scan flop with an asynchronous reset; scan does not test them.
 - The bench watches only the top's pins, so the partition's own fabric-side readies at a reset's first edge are not observed; the top's fabric stage, which the same reset clears, stands in front of them.
