@@ -1567,6 +1567,61 @@ module uwt_tb;
     check_streams("a read on every port", '1);
   endtask
 
+  // A lost head with a counter read behind one to four writes on plane 0
+  // The fabric never sends the port's head h until the end. Plane 1 offers h+1 to h+7 and plane 0 offers
+  // `ahead` writes from h+8 on, a read of merged and 16 more writes, all from the same cycle. The head must be
+  // declared lost, every other write must leave on lnk_out and the read must be answered within 400 cycles.
+  // The fabric then sends h, which arrives late, so lost and late of the port must each rise by one.
+  task automatic lost_head_packet_phase(int n, int ahead);
+    write_rec head;
+    cfg_rec read;
+    bit [31:0] earlier [PORTS][2];
+    string phase;
+    int start_cycle;
+    int limit;
+    int missing;
+    phase = $sformatf("lost head, read behind %0d writes on plane 0", ahead);
+    read_loss_counts();
+    earlier = loss_counts;
+    model.expect_no_loss = 0;
+    stream_line[n] = knobs.random_line();
+    start_cycle = cycle + 2;
+    head = model.new_write(n, stream_line[n], 8'($urandom));
+    stream_line[n]++;
+    for (int i = 0; i < 7; i++) begin
+      stream_writes[n].push_back(push_write(n, 1, stream_line[n], start_cycle));
+      stream_line[n]++;
+    end
+    for (int i = 0; i < ahead; i++) begin
+      stream_writes[n].push_back(push_write(n, 0, stream_line[n], start_cycle));
+      stream_line[n]++;
+    end
+    read = push_cfg(n, 0, 8'(16 + 8 * n), 0, 0);
+    for (int i = 0; i < 16; i++) begin
+      stream_writes[n].push_back(push_write(n, 0, stream_line[n], start_cycle));
+      stream_line[n]++;
+    end
+    limit = cycle + 400;
+    do begin
+      @(posedge core_clk);
+      missing = 0;
+      foreach (stream_writes[n][i]) begin
+        if (stream_writes[n][i].out_ps < 0) missing++;
+      end
+    end while ((missing != 0 || !read.done) && cycle < limit);
+    if (!read.done) model.error(n, now_ps(), $sformatf("%s: the read was not answered within 400 cycles", phase));
+    if (missing != 0) model.error(n, now_ps(), $sformatf("%s: %0d of %0d writes did not leave on lnk_out within 400 cycles", phase, missing, stream_writes[n].size()));
+    if (head.state != 2 || head.accept_cycle >= 0) model.error(n, now_ps(), $sformatf("%s: the head was not declared lost", phase));
+    enqueue(n, 1, head, cycle + 1);
+    wait_port_idle(n);
+    wait_cfg(read);
+    read_loss_counts();
+    if (loss_counts[n][0] != earlier[n][0] + 1 || loss_counts[n][1] != earlier[n][1] + 1) begin
+      model.error(n, now_ps(), $sformatf("%s: lost went from %0d to %0d and late from %0d to %0d, expected one more of each", phase, earlier[n][0], loss_counts[n][0], earlier[n][1], loss_counts[n][1]));
+    end
+    stream_writes[n].delete();
+  endtask
+
   // Configuration: hash key, port enable, read-back
   task automatic test_config();
     bit refused;
@@ -1688,6 +1743,7 @@ module uwt_tb;
     packet_pair_phase(0);
     response_stall_phase(3);
     every_port_packet_phase();
+    for (int ahead = 1; ahead <= 4; ahead++) lost_head_packet_phase(0, ahead);
     drain(2500);
     audit();
   endtask
