@@ -196,7 +196,8 @@ A header beyond the window waits there, and enters the window in the cycle in wh
 
 If a header with offset k > 0 enters the window in cycle t and the head is still missing, the head is declared lost once ``MERGE_DEPTH`` cycles from t on have passed without a pause (in cycle t + ``MERGE_DEPTH`` when there is none), unless it is accepted by then.
 A head accepted exactly ``MERGE_DEPTH`` cycles after a later header is therefore delivered.
-The merge pauses in the two cycles after each cycle in which one of the port's configuration packets stands in the top's plane 0 stage (``fab_pl0_held`` of ``uwt_port``), because a write behind the packet reaches the merge that much later.
+The merge pauses in the two cycles after each cycle in which one of the port's configuration packets waits for the decoder in the output register of the top's plane 0 stage (``fab_pl0_held`` of ``uwt_port``), because a write behind the packet reaches the merge that much later.
+A packet that stands in the stage behind a write that the port has not taken does not pause the merge: that write waits for the window to move, so a missing head is still declared lost.
 Waiting behind a configuration packet therefore adds nothing to a head's loss time, however long the decoder takes to reach the packet.
 Each declared loss advances the head by one and is counted in ``lost``, and a later header that has waited that long makes every missing head before it lost, one per cycle.
 ``MERGE_DEPTH`` is 8, and the window holds exactly that many headers, indexed by the low bits of the sequence number.
@@ -285,7 +286,7 @@ Address   Register           Access  Reset     Content
 Reads of unused addresses return 0 with ``refused`` set, and writes to them or to read-only registers are refused and ignored.
 The decoder takes configuration packets from the ports' plane 0 inputs in turn, and answers each with a type 2 response on the requesting port's ``fab_rsp``.
 A configuration packet accepted on plane 0 holds that plane's ``ready`` low until the decoder has taken it, so writes behind it wait at the west edge and writes ahead of it go on to the port.
-The port's merge pauses for as long (see "Plane merge"), so the writes behind the packet are not declared lost, counted in ``lost`` or ``late``, or dropped.
+The port's merge pauses while the packet waits for the decoder (see "Plane merge"), so the writes behind the packet are not declared lost, counted in ``lost`` or ``late``, or dropped.
 A register access takes one cycle, a counter read five, and a hash key write up to 33, and a port's next packet is taken only after its previous response has left on ``fab_rsp``.
 A write takes effect before the next packet is taken.
 
@@ -392,7 +393,7 @@ Port                        Dir     Width  Use
 ==========================  ======  =====  ===============================================================
 ``core_clk``                in      1      core clock
 ``core_rst_n``              in      1      core reset, asynchronous, synchronized inside
-``fab_pl0_held``            in      1      a configuration packet of this port stands in the top's plane 0 stage
+``fab_pl0_held``            in      1      a configuration packet of this port waits for the decoder in the top's plane 0 output register
 ``lnk_clk``, ``lnk_rst_n``  in      1      link clock and reset, reset synchronized inside
 ``req_valid``               out     1      a request
 ``req_kind``                out     2      0 write, 1 claim, 2 free, 3 look

@@ -107,7 +107,7 @@ Top
    * - fabric stage
      - One registered valid/ready stage with a one-word skid on each of the 8 x 4 fabric channels at the west edge, so that every ready comes from a flop. Headers reach the partition's input register in the next cycle.
    * - configuration decoder
-     - Takes configuration packets off plane 0 of every port ahead of the partition, holds the registers and answers on the requesting port's ``fab_rsp``. While a port's packet waits for it, the port's merge pauses (``fab_pl0_held``). It runs the hash key change with ``cfg_freeze`` and ``cfg_idle``.
+     - Takes configuration packets off plane 0 of every port ahead of the partition, holds the registers and answers on the requesting port's ``fab_rsp``. While a port's packet waits for it in the fabric stage's plane 0 output register, the port's merge pauses (``fab_pl0_held``). It runs the hash key change with ``cfg_freeze`` and ``cfg_idle``.
    * - spine buffers
      - Eight entries per port in the spine beside its partition. A request waits here until its bank grants it, and each grant returns one credit.
    * - request crossbar

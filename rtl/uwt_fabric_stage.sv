@@ -45,7 +45,11 @@ module uwt_fabric_stage (
     // The handle field (bits 57:46) is ignored on input and is not carried. A configuration
     // packet (kind 1 or 2) stops the input behind it until the decoder has taken it, so that no
     // write accepted at the west edge waits for the decoder. The port's merge stops its loss
-    // time while the packet stands here, since the writes behind it are late by as long.
+    // time only while the packet waits for the decoder in the output register
+    // (port_pl0_held), since the writes behind it are late by as long. While the packet stands
+    // in the skid register behind a write that the port has not taken, the merge's loss time
+    // runs on: that write waits for the window to move, and the window moves only by a
+    // delivery or a loss.
     logic        pl0_valid;
     logic        pl0_ready;
     logic [83:0] pl0_word;
@@ -58,7 +62,7 @@ module uwt_fabric_stage (
       .in_ready    (fab_pl0_ready[port]),
       .in_data     ({fab_pl0_hdr[port][95:58], fab_pl0_hdr[port][45:0]}),
       .in_hold_off (fab_pl0_hdr[port][95] ^ fab_pl0_hdr[port][94]),
-      .holding     (port_pl0_held[port]),
+      .holding     (),
       .out_valid   (pl0_valid),
       .out_ready   (pl0_ready),
       .out_data    (pl0_word)
@@ -68,6 +72,7 @@ module uwt_fabric_stage (
     assign port_pl0_valid[port] = pl0_valid & ~pl0_packet;
     assign port_pl0_hdr[port]   = {pl0_word[83:46], 12'h000, pl0_word[45:0]};
     assign packet_valid[port]   = pl0_valid & pl0_packet;
+    assign port_pl0_held[port]  = pl0_valid & pl0_packet;
     assign packet_fields[port]  = {pl0_word[83:82], pl0_word[69:54], pl0_word[39:0]};
     assign pl0_ready            = pl0_packet ? packet_take[port] : port_pl0_ready[port];
 
