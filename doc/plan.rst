@@ -775,5 +775,11 @@ c0aedde     Claims sent again are taken in slot order from  A host that holds se
             count the flagged cycles, delayed by two,       ``fab_rsp``): 2 heads per port for two back-to-back
             toward a loss.                                  reads, and 44 over eight ports for one counter read on
                                                             each.
+ed5df66     ``fab_pl0_held`` is high only while the         With the flag taken from the stage's holding register, a
+            packet waits for the decoder in the plane 0     read in the skid register behind a write that the port
+            stage's output register.                        did not take paused the merge in every cycle, so a lost
+                                                            head was never declared lost and plane 0 stopped for
+                                                            good (three writes ahead of the read, bench
+                                                            ``test=config``).
 ==========  ==============================================  ==========================================================
 

@@ -34,8 +34,8 @@ build/%/6_4_vt.odb: build/%/6_4_vt.md5
 	LEVEL=$* ASAP7_USE_VT="$(LATE_VT)" $(OPENROAD_ROUTE_RUN) -log build/$*/logs/6_4_vt.log \
 		flow/late_vt.tcl || { rm -f $@; exit 1; }
 
-# Fill, netlist and parasitics
-build/%/6_final.md5: build/%/6_4_vt.odb flow/final.tcl flow/%.tcl $(FINAL_SCRIPTS) FORCE
+# Router patches against supply shapes, fill, netlist and parasitics
+build/%/6_final.md5: build/%/6_4_vt.odb flow/final.tcl flow/supply_patches.tcl flow/%.tcl $(FINAL_SCRIPTS) FORCE
 	$(call stamp,final $(VT_$*))
 
 build/%/6_final.odb: build/%/6_final.md5

@@ -12,6 +12,10 @@ set_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Router patches against supply shapes (flow/supply_patches.tcl)
+source flow/supply_patches.tcl
+remove_supply_patches $block $out/reports/6_supply_patches.rpt
+
 # Fill
 # Decaps go first and plain fillers close the gaps. Neither has a signal pin,
 # so the routed wires stay as they are.
