@@ -823,3 +823,25 @@ DRC and routing do not exist yet at this stage.
      - not reached
      - 11,080.0 at placement
      - port_route_s17.rst
+   * - route_port_14
+     - 8fa966c
+     - uwt_port
+     - final stage again on route_port_13's late-Vt database, with the supply patch step (2 patches of ``_14001_`` removed, 1 replacement), fill, GDS, views (byte for byte route_port_13's), reports, own checks
+     - +2.8 in the final report (SS)
+     - 0
+     - SS +25.8, TT +13.6, FF +3.1 ps; buffers 5.23% of area
+     - none
+     - none in sign-off
+     - 5,241.4
+     - layout_s18.rst
+   * - signoff_port_9
+     - 8fa966c
+     - uwt_port
+     - full sign-off (``--record``) of route_port_14: SIGNOFF PASS, 27 checks passing
+     - +2.848 (SS)
+     - 0
+     - +3.124 ps
+     - n/a
+     - none; DRC deck clean beyond a stock block's
+     - 5,241.4
+     - layout_s18.rst

@@ -1,0 +1,70 @@
+Plane 0 hold flag, supply patches, and both levels on the present RTL
+=====================================================================
+
+This record covers the RTL change of commit ed5df66 and its bench case (25c6837), the partition's final stage with the supply patch step (8fa966c, run route_port_14, sign-off signoff_port_9), and the top's build on that RTL (route_top_11).
+
+The plane 0 hold flag
+---------------------
+
+``fab_pl0_held`` came from the plane 0 channel's holding register in the top's fabric stage.
+That register is high from the cycle after a configuration packet is taken until it leaves, and so also while the packet stands in the stage's skid register behind a write that the partition does not take.
+The partition's merge pauses its loss time in the two cycles after each cycle of the flag.
+When the port's head is missing and the window is full, the write ahead of the packet waits for the window to move, which only a delivery or a loss does, so the merge paused for ever.
+
+The bench's ``test=config`` now ends with four rounds on port 0 (case ``tests/cases/config_lost_head_packet.txt``): the fabric never sends the head h, plane 1 offers h+1 to h+7, and plane 0 offers k writes from h+8 on, a read of ``merged`` and 16 more writes, for k = 1 to 4.
+Built with Verilator as sign-off's bench builds it, seed 1:
+
+.. code-block:: text
+
+   RTL of 2d26863 (before the change), test=config
+   ERROR port=0: lost head, read behind 3 writes on plane 0: the read was not answered within 400 cycles
+   ERROR port=0: lost head, read behind 3 writes on plane 0: 26 of 26 writes did not leave on lnk_out within 400 cycles
+   ERROR port=0: lost head, read behind 3 writes on plane 0: the head was not declared lost
+   ERROR port=0: lost head, read behind 3 writes on plane 0: lost went from 2 to 2 and late from 2 to 2, expected one more of each
+   BENCH FAIL
+
+   RTL of ed5df66: test=config, test=skew and test=loss
+   BENCH PASS (each)
+
+The rounds with one, two and four writes ahead passed on both RTLs, as the issue's analysis expects: with one or two the read reaches the decoder before the window fills, and with four it waits at the west edge.
+Commit ed5df66 drives the flag from ``pl0_valid & pl0_packet``, the packet in the stage's output register waiting for the decoder.
+``signoff run signoff/uwt_top.toml --only design,bench`` on ed5df66 (run signoff_s18_bench) passed 23 of 23 bench items, write rate 977 per mille.
+
+The change is in the top only; the partition's RTL and netlist are unchanged.
+The new flag is two gates behind the stage's registers instead of one register, inside the 800 ps that the partition's constraints leave the top on its fabric inputs.
+
+Partition: supply patches (route_port_14, signoff_port_9)
+---------------------------------------------------------
+
+signoff_port_8 had one M4 fault: two patches that the detailed router added to net ``_14001_`` (x = 39.269 to 39.302 and 39.302 to 39.321 µm, y = 8.928 to 8.952 µm) came within 19 and 6 nm of the M4 landing of a VDD rail-to-strap via (x = 39.320 to 39.424 µm, y = 8.898 to 8.922 µm, as the database holds it), where the layer's spacing is 24 nm.
+
+``flow/supply_patches.tcl`` runs in the final stage before fill.
+It reads every patch of every signal net from the wire's raw data, indexes the supply shapes (wires and via boxes) of the patches' layers, and writes each wire with a patch that overlaps a supply shape or comes closer than the layer's spacing again without that patch.
+A round trip of 4,000 wires through its decoder and encoder with nothing removed gave the same decoded paths, vias and patches (trial patch_s18).
+
+.. code-block:: text
+
+   supply patches: 52744 read, 2 removed on 1 nets, 1 nets with replacements
+     _14001_ M4 patch (39269 8928 39302 8952) is 19 dbu from VDD (39320 8898 39424 8922), spacing 24
+     _14001_ M4 patch (39302 8928 39321 8952) is 6 dbu from VDD (39320 8898 39424 8922), spacing 24
+     _14001_ M4 patch added at (39321 8988) offsets (-84 -12 0 12)
+
+With the two patches removed and nothing added, sign-off's routing check (``--only routing`` on the trial's database) read a Corner Spacing fault within ``_14001_`` at (39.285, 8.964) µm: the patches had closed the corner between the end of the net's wire on the track at y = 8.940 µm (to x = 39.261 µm) and the start of its wire on the track at y = 8.988 µm (from x = 39.309 µm).
+The step therefore takes a list of replacement patches, each naming the removed patch it stands for.
+For ``_14001_`` the upper wire extends west to x = 39.237 µm on its own track, so the two wires overlap with no corner, 54 nm from the landing; the check then found no fault.
+An entry whose removed patch is not found stops the stage (``FLW-0243``, seen on a trial entry with one coordinate changed by 1 nm).
+
+``make handoff-uwt_port reports-uwt_port`` on 8fa966c ran the final stage on route_port_13's late-Vt database (run route_port_14); the late Vt pass and everything before it were not run again.
+The abstract and the SS, TT and FF Liberty views came out byte for byte as route_port_13's (md5 compared), and so did the clock latency report that the top's tree reads, so the top's inputs did not change.
+
+``signoff run signoff/uwt_port.toml -j 8 --record`` on 8fa966c (signoff_port_9):
+
+.. code-block:: text
+
+   SIGNOFF PASS uwt_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.002848 hold_slack_ns=0.003124 power_mw=8.0685 cell_area_um2=5241.4
+   wire_length_um=1.7635e+05 timed_endpoints=32654
+   routing 5 of 5, drc 3 of 3, lvs 7 of 7, gatesim 24 of 24, bench 16 of 16, coverage 5 of 5,
+   mutants 2 of 2 (survivor 90 in the hold queue's control, as before), power 4 of 4, ir 2 of 2
+
+The project's own checks on route_port_14: ``scripts/check_targets.tcl`` passed (hold buffers 5.23% of the cell area, SLVT 0.45%, utilization 52.4% placed and 58.8% routed), and ``scripts/scan_shift.sh`` passed on the four chains (2,263 cycles).
