@@ -298,7 +298,7 @@ Remaining misses
 ----------------
 
 Each miss stands as a row of ``signoff/pending``, under the key given here, with its cause.
-The top's rows were measured on the partition of route_port_8 and the top of final_top_7 (RTL of bdf1ac4), except where the run says otherwise. The partition's rows come from route_port_13 and signoff_port_8, its layout and sign-off on the RTL of 6cb935c.
+The top's rows were measured on the partition of route_port_8 and the top of final_top_7 (RTL of bdf1ac4), except where the run says otherwise. The partition has no row: route_port_14 and its sign-off signoff_port_9 (commit 8fa966c) pass every check.
 
 .. list-table::
    :header-rows: 1
@@ -340,9 +340,6 @@ The top's rows were measured on the partition of route_port_8 and the top of fin
    * - ``uwt_top:ir``
      - not computed, for the same reason
      - signoff_top_6
-   * - ``uwt_port:routing``
-     - one M4 fault between a router patch of a signal wire and the M4 landing of a VDD rail-to-strap via, which the router's own check did not report
-     - signoff_port_8 on route_port_13
    * - ``uwt_top:levels``
      - the top has not been laid out on the RTL of 6cb935c: its first build stopped at detailed routing on the partition abstract's pin ``fab_pl0_held`` (DRT-0073), since mended
      - route_top_9
