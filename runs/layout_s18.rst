@@ -68,3 +68,31 @@ The abstract and the SS, TT and FF Liberty views came out byte for byte as route
    mutants 2 of 2 (survivor 90 in the hold queue's control, as before), power 4 of 4, ir 2 of 2
 
 The project's own checks on route_port_14: ``scripts/check_targets.tcl`` passed (hold buffers 5.23% of the cell area, SLVT 0.45%, utilization 52.4% placed and 58.8% routed), and ``scripts/scan_shift.sh`` passed on the four chains (2,263 cycles).
+
+The top on the present RTL (route_top_11)
+-----------------------------------------
+
+``make build/uwt_top/6_2_route.odb`` and then ``make handoff-uwt_top reports-uwt_top`` built the top from synthesis on the RTL of ed5df66 against route_port_13's views (flow of 8fa966c; route_port_14's views are the same bytes).
+Figures at SS unless named otherwise:
+
+.. code-block:: text
+
+   placement          83,021 cells, 11,063.7 um2, utilization 49.2%, setup -168.1 ps (ideal clocks)
+   clock tree         target 520.4 ps; 178 delay buffers; top registers 507.5 to 573.5 ps (mean 527.5 ps),
+                      partition pins 263.5 to 269.9 ps, estimated flat 481.6 to 536.1 ps at the partition flops
+                      after repair: setup -22.4 ps (TNS -2,399.2 ps), hold +27.6 ps at SS and +8.2 ps at FF,
+                      4,387 hold buffers (3.75% of the cell area)
+   global route       no overflow (M2 31.0%, M4 31.0% of their tracks)
+                      before repair: setup -158.2 ps, hold at FF -34.7 ps
+                      after repair (1,334 s): setup -65.1 ps (TNS -39,488.2 ps), hold +8.4 ps at SS, -20.1 ps at FF
+   detailed route     six passes, 22,398 / 2,956 / 1,843 / 34 / 1 / 1 violations (38 min 56 s at 12 threads);
+                      the one left is an M3 spacing fault of _032569_ against VSS, of the family of port_m3_spacing.rst
+   ECO                before: setup -90.1 ps; Vt swaps for setup, hold and slew, then every signal net routed again:
+                      84,334 nets, 0 violations (3,165 s); after the route -105.7 ps, after the second Vt passes
+                      -15.3 ps (TNS -170.3 ps), hold +17.6 / +9.8 / -3.7 ps at SS / TT / FF
+   late Vt pass       14 swaps for setup: +5.1 ps; hold unchanged; 5 pins over the slew limit at SS
+   supply patches     148,830 patches read, none within spacing of a supply shape
+   final reports      func: setup +1.7 / +101.3 / +157.5 ps, hold +17.6 / +9.8 / -3.7 ps (TNS -22.5 ps) at SS / TT / FF
+                      shift: hold +20.0 / +14.6 / -3.3 ps
+
+The worst setup paths after global route and through the ECO were those of ``fab_rsp_ready`` into the enables of each port's response channel in the fabric stage (``u_fabric.g_port[n].u_rsp``), as in route_top_9.

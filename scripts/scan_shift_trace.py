@@ -468,8 +468,10 @@ def reset_copies(design, level, candidates, synchronizers, cleared=False):
     one more synchronizer stage and stays off the chains like the others.
     With cleared, the flops of any D whose reset pin is so driven are found:
     the ready flops that clear with their synchronized reset (RTL of commit
-    6cb935c). The kit has no scan flop with an asynchronous reset, so they
-    stay off the chains by design, and the trace names them.
+    6cb935c), in the top from a reset copy such as fabric_reset_n, which the
+    caller then passes among the synchronizers. The kit has no scan flop with
+    an asynchronous reset, so they stay off the chains by design, and the
+    trace names them.
     """
     module = design.modules[level]
     drivers = design.driver_map(module)
@@ -501,6 +503,34 @@ def reset_copies(design, level, candidates, synchronizers, cleared=False):
                         pending.append((input_net, depth + 1))
         if reaches and (tied or cleared):
             found.append(flop)
+    return found
+
+
+def nested_cleared(design, level, candidates, synchronizers):
+    """Reset copies and cleared ready flops inside the level's hardened blocks.
+
+    reset_copies looks at the level's own module only. In the top, the
+    partitions' ready flops (u_port_N/...) are judged the same way within the
+    partition's module, with the partition's own reset synchronizers, as the
+    partition's own trace judges them.
+    """
+    module = design.modules[level]
+    cells = {name: cell for cell, name, pins in module.instances}
+    groups = defaultdict(list)
+    for flop in candidates:
+        if "/" in flop:
+            prefix, rest = flop.split("/", 1)
+            groups[prefix].append(rest)
+    found = []
+    for prefix, rests in sorted(groups.items()):
+        cell = cells.get(prefix)
+        if cell not in design.modules:
+            continue
+        inner_sync = [name.split("/", 1)[1] for name in synchronizers if name.startswith(prefix + "/")]
+        inner_copies = reset_copies(design, cell, sorted(rests), inner_sync)
+        inner_cleared = reset_copies(design, cell, sorted(set(rests) - set(inner_copies)),
+                                     inner_sync + inner_copies, cleared=True)
+        found += [f"{prefix}/{name}" for name in inner_copies + inner_cleared]
     return found
 
 
@@ -643,14 +673,17 @@ def main():
     synchronizers = sorted(flop for flop in other if re.search(r"reset.*\.stages\[", flop))
     copies = reset_copies(design, args.level, sorted(set(other) - set(synchronizers) - lockup), synchronizers)
     cleared = reset_copies(design, args.level, sorted(set(other) - set(synchronizers) - lockup - set(copies)),
-                           synchronizers, cleared=True)
+                           synchronizers + copies, cleared=True)
+    cleared += nested_cleared(design, args.level,
+                              sorted(set(other) - set(synchronizers) - lockup - set(copies) - set(cleared)),
+                              synchronizers)
     stray = sorted(set(other) - set(synchronizers) - lockup - set(copies) - set(cleared))
     if copies:
         print(f"trace: {len(copies)} reset copies outside the chains, each a flop with D tied high"
               f" whose reset comes from a reset synchronizer")
     if cleared:
         print(f"trace: {len(cleared)} flops outside the chains by design, cleared asynchronously by a reset"
-              f" synchronizer: {', '.join(cleared)}")
+              f" synchronizer or a reset copy: {', '.join(cleared)}")
     print(f"trace: {len(scan)} scan flops, {len(reached)} on chains, {len(missed)} on none,"
           f" {len(twice)} on two; {len(synchronizers)} reset synchronizer flops outside")
     for label, names in (("on no chain", missed), ("on two chains", twice),
