@@ -298,7 +298,8 @@ Remaining misses
 ----------------
 
 Each miss stands as a row of ``signoff/pending``, under the key given here, with its cause.
-The top's rows were measured on the partition of route_port_8 and the top of final_top_7 (RTL of bdf1ac4), except where the run says otherwise. The partition has no row: route_port_14 and its sign-off signoff_port_9 (commit 8fa966c) pass every check.
+The rows were measured on the partition of route_port_14 and the top of route_top_11 (RTL of ed5df66, flow of 8fa966c), the top's sign-off being signoff_top_8.
+The partition has no row: route_port_14 and its sign-off signoff_port_9 (commit 8fa966c) pass every check.
 
 .. list-table::
    :header-rows: 1
@@ -309,46 +310,25 @@ The top's rows were measured on the partition of route_port_8 and the top of fin
      - Run
    * - ``uwt_top:goals``
      - write rate 977 per mille on the slowest port against the goal of 980
-     - sign-off's bench run mut_top
+     - signoff_top_8
    * - ``uwt_top:slack:hold/func/FF``
-     - -3.0 ps on two scan inputs of ``g_bank[3]``, fed straight from a register across 62 ps of clock skew
-     - signoff_top_6
+     - -3.7 ps on 14 endpoints, 22.5 ps in all, the worst the scan input of ``g_spine[7].u_buffer.entries[193]``
+     - signoff_top_8
    * - ``uwt_top:slack:hold/shift/FF``
-     - -3.0 ps on the same two scan inputs
-     - signoff_top_6
-   * - ``uwt_top:slack:output_hold/shift/SS``
-     - -51.7 ps on ``u_port_0/scan_out[3]`` to ``scan_out[7]``, where chain 3 still ended on link flops
-     - signoff_only_s14a
-   * - ``uwt_top:slack:output_hold/shift/TT``
-     - -56.8 ps on the same outputs
-     - signoff_only_s14a
-   * - ``uwt_top:slack:output_hold/shift/FF``
-     - -60.5 ps on the same outputs
-     - signoff_only_s14a
+     - -3.7 ps on the same endpoints
+     - signoff_top_8
    * - ``uwt_top:electrical``
-     - 31 pins over the 0.32 ns slew limit at SS (worst 0.389 ns)
-     - signoff_top_6
+     - 5 pins over the 0.32 ns slew limit at SS (worst 0.3223 ns)
+     - signoff_top_8
    * - ``uwt_top:clocks``
-     - clock slew 95.3 ps against 60 ps at TT on 78 of 12,776 register clock pins
-     - signoff_top_6
-   * - ``uwt_top:gatesim``
-     - only ``test=workload`` fails, on its write rate
-     - sign-off's gate-level runs on final_top_2's netlists
-   * - ``uwt_top:power``
-     - not computed, since the workload run that gives the activity failed its rate
-     - signoff_top_6
-   * - ``uwt_top:ir``
-     - not computed, for the same reason
-     - signoff_top_6
-   * - ``uwt_top:levels``
-     - the top has not been laid out on the RTL of 6cb935c: its first build stopped at detailed routing on the partition abstract's pin ``fab_pl0_held`` (DRT-0073), since mended
-     - route_top_9
+     - clock slew 89.8 ps against 60 ps at TT on 37 of 12,776 register clock pins
+     - signoff_top_8
    * - ``uwt_top_clock_tree``
-     - tree from the north pin, registers of both levels within 486.8 to 579.9 ps at SS on estimated wires, not yet routed
-     - cts_top_10
+     - tree from the north pin, routed: top registers 506.3 to 606.3 ps, partition registers 457.3 to 529.4 ps at SS
+     - route_top_11
    * - ``clock_targets``
-     - ``core_clk`` at 533.5 to 706.2 ps (172.7 ps skew) at SS across both levels
-     - final_top_7 with route_port_8
+     - ``core_clk`` at 457.3 to 606.3 ps (149.0 ps skew) at SS across both levels
+     - route_top_11 with route_port_14
    * - ``flat_timing``
-     - setup -145.7 ps and hold -41.6 ps at SS in the functional mode, shift hold -213.6 ps
-     - final_top_7 with route_port_8
+     - setup -136.2 ps at SS; hold -8.5 / -8.9 ps at TT / FF in the functional mode, down to -29.8 ps in the shift mode
+     - route_top_11 with route_port_14

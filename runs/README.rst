@@ -845,3 +845,47 @@ DRC and routing do not exist yet at this stage.
      - none; DRC deck clean beyond a stock block's
      - 5,241.4
      - layout_s18.rst
+   * - signoff_s18_bench
+     - ed5df66
+     - uwt_top
+     - sign-off's design and bench groups (``--only design,bench``) on the RTL with the plane 0 hold flag from the output register: 23 of 23 bench items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - layout_s18.rst
+   * - route_top_11
+     - ed5df66, 8fa966c
+     - uwt_top
+     - synthesis to GDS on route_port_13's views (route_port_14's, the same bytes): floorplan, tree, route (1 M3 fault left), ECO with every net routed again (0 violations), late Vt pass, final stage, views, reports, own checks
+     - +5.1 after late Vt, +1.7 in the final report (SS); -65.1 after global route repair
+     - 0
+     - SS +17.6, TT +9.8, FF -3.7 ps (TNS -22.5); buffers 4.06% of area
+     - none
+     - 0 by the router
+     - 11,063.7 at placement
+     - layout_s18.rst
+   * - signoff_top_7
+     - 1b88d3c
+     - uwt_top
+     - full sign-off (``--record``) of route_top_11: SIGNOFF FAIL, 21 checks passing, failed only on seven pending rows under which nothing failed any more (removed in 11e0dc4)
+     - +1.682 (SS)
+     - 0
+     - FF -3.734 ps (14 endpoints)
+     - n/a
+     - none
+     - 11,700 (sign-off's cell area)
+     - layout_s18.rst
+   * - signoff_top_8
+     - 11e0dc4
+     - uwt_top
+     - full sign-off (``--record``, ``-j 12``) of route_top_11: SIGNOFF OPEN, 25 checks passing; open slack (hold at FF), clocks, electrical, goals
+     - +1.682 (SS)
+     - 0
+     - FF -3.734 ps (14 endpoints, open)
+     - n/a
+     - none
+     - 11,700 (sign-off's cell area)
+     - layout_s18.rst

@@ -96,3 +96,49 @@ Figures at SS unless named otherwise:
                       shift: hold +20.0 / +14.6 / -3.3 ps
 
 The worst setup paths after global route and through the ECO were those of ``fab_rsp_ready`` into the enables of each port's response channel in the fabric stage (``u_fabric.g_port[n].u_rsp``), as in route_top_9.
+
+The project's own checks on route_top_11:
+
+.. code-block:: text
+
+   check_targets uwt_top: hold buffers 4.06% of the cell area, SLVT 0.02%, utilization 49.2% placed and 49.8% routed: all passed
+   scan shift: 36 chains, 3,455 cycles, 0 failing; SCAN-SHIFT PASS after commit 11e0dc4 (see below)
+   flat timing (route_top_11 with route_port_14's netlist and parasitics):
+     run        setup WNS  setup TNS   hold WNS   hold TNS
+     func/SS       -136.2    -6751.8        0.7        0.0
+     func/TT        110.6        0.0       -8.5      -46.9
+     func/FF        173.0        0.0       -8.9     -133.3
+     shift/SS       334.1        0.0      -26.9     -580.9
+     shift/TT       504.0        0.0      -29.8    -1771.2
+     shift/FF       601.7        0.0      -27.4    -4315.4
+   clock targets SS: core_clk registers 457.3 to 606.3 ps (149.0 ps skew), top registers 506.3 to 606.3 ps,
+                     partition registers 457.7 to 529.4 ps, macro clock pins 476.9 to 580.1 ps: FAIL
+   clock targets FF: PASS; every lnk_clk 199.5 to 233.1 ps, 33.0 ps skew at SS: PASS
+
+The flat setup miss runs from the top's ``config_rsp_msg[16]`` (clock at 606 ps) into ``u_port_3/config_message[16]`` (clock about 480 ps), across the skew between the levels' registers; on final_top_7 (older RTL, west tree) it was -145.7 ps on the fabric stage's paths into the partitions.
+The flat hold misses are on the fabric inputs: ``fab_srsp_data`` into ``port_srsp_data`` at FF, and ``fab_pl0_hdr`` into the plane 0 skid registers in the shift mode.
+
+The first scan shift run on the netlist shifted every chain correctly but failed its trace on 80 flops outside the chains: the fabric stage's 32 ready flops, which clear asynchronously with the reset copy ``fabric_reset_n``, and six ready flops in each partition, which the trace did not judge from the top.
+Commit 11e0dc4 counts reset copies among the stages that may clear such flops and judges flops inside a hardened block within its own module; the run then passed with the 80 named, and the bad-input case ``stray`` (``decoder_reset_n``'s reset tied off) still failed.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/uwt_top.toml -j 8 --record`` on 1b88d3c (signoff_top_7) ended SIGNOFF FAIL with 21 checks passing, failing only on pending rows under which nothing failed any more: the three shift output hold rows of the partitions' chain 3, power, IR drop, the gate-level runs and levels.
+Commit 11e0dc4 removed them and gave the remaining rows route_top_11's figures.
+The same command at ``-j 12`` on 11e0dc4 (signoff_top_8):
+
+.. code-block:: text
+
+   SIGNOFF OPEN uwt_top (not signed off): 25 passed; open: slack, clocks, electrical, goals
+   setup_slack_ns=0.001682 hold_slack_ns=-0.003734 power_mw=233.55 ir_drop_pct=0.98
+   cell_area_um2=11700 wire_length_um=1.5805e+06 timed_endpoints=62924 logic cells 55,356
+   PASS routing 5 of 5, drc 3 of 3, lvs 7 of 7, gatesim 24 of 24, bench 23 of 23, coverage 6 of 6 (100% lines and branches),
+        mutants 2 of 2 (29 of 30, control 20 of 20; survivor 10 as before), power 11 of 11, ir 2 of 2, levels 1 of 1
+   OPEN slack: hold -3.7 ps at FF in both modes, g_relay[7].u_relay.rsp_slot[2] into g_spine[7].u_buffer.entries[193]'s
+        scan input, 14 endpoints, 22.5 ps in all
+   OPEN electrical: slew on 5 pins at SS in both modes, worst 0.3223 ns on _098139_/B2 against 0.32 ns
+   OPEN clocks: clock slew 89.8 ps at TT on 37 of 12,776 register clock pins in both modes
+   OPEN goals: write rate 977 per mille against 980
+
+So both levels stand on the present RTL: the partition at SIGNOFF PASS, the top at SIGNOFF OPEN with every miss on the pending list.
