@@ -321,9 +321,10 @@ Reset                      Effect
 ``lnk_rst_n`` of port n    Empties port n's four link FIFOs, and holds its ``lnk_*_ready`` low until the link side
                            is out of reset. Writes in the answer queue and held completions are dropped and counted
                            in ``link_reset``, and so are writes delivered while the link is in reset. Snoops whose
-                           claim is not in flight and not yet written are dropped. A claim in flight completes.
-                           Claims stay, and their snoops still go to the fabric; their responses free the claims
-                           but are not sent to the restarted device.
+                           claim is not in flight and not yet written are dropped. A claim in flight completes; one
+                           answered ``hit`` is not sent again, and its snoop is dropped. Written claims stay, and
+                           their snoops still go to the fabric; their responses free the claims but are not sent
+                           to the restarted device.
 =========================  ====================================================================================
 
 An answer queue or hold queue entry dropped by a link reset stays reserved until the answer of its request in flight has returned, so that the answer never lands on a later entry.

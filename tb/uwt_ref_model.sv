@@ -68,6 +68,7 @@ package uwt_ref_model_pkg;
     bit may_drop;
     bit before_link_reset;
     bit host_scheduled;
+    bit set_held_at_link_reset;
 
     function new();
       fabric_ps = -1;
@@ -77,6 +78,7 @@ package uwt_ref_model_pkg;
       may_drop = 0;
       before_link_reset = 0;
       host_scheduled = 0;
+      set_held_at_link_reset = 0;
     endfunction
   endclass
 
@@ -581,6 +583,11 @@ package uwt_ref_model_pkg;
       end
       s = p.pending_snoops[found];
       p.pending_snoops.delete(found);
+      // A snoop whose claim cannot have been written before its link reset ended is dropped: a claim in
+      // flight at the reset completes, and one answered hit is not sent again (Interface specification, Resets)
+      if (s.set_held_at_link_reset) begin
+        error(n, t, $sformatf("snoop on line %h, pending at a link reset while another claim held its set until after the reset, reached the fabric", s.line));
+      end
       if (p.slot_snoop[slot] != null) error(n, t, $sformatf("snoop slot %0d reused while its snoop is outstanding", slot));
       p.slot_snoop[slot] = s;
       s.slot = slot;

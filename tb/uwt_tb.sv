@@ -1420,6 +1420,71 @@ module uwt_tb;
     wait_running();
   endtask
 
+  // Claims answered hit across a short link pulse
+  // The claimer's claim holds a line's set, so the other ports' snoops on the line are answered hit and
+  // sent again about every 16 cycles. In each round the other ports, one after the other, take one snoop
+  // on the round's line and then have one link pulse, which the port's core side sees as two cycles of
+  // link reset. The pulse comes a fixed number of cycles after the snoop is taken, one more for each port
+  // and round in turn, so that the rounds step through more than two periods of the repeats and some
+  // pulses fall inside a claim's flight. A claim in flight completes, here with hit, and is not sent
+  // again: the stale snoop is dropped, as the snoops whose claims wait are. Once every claim in flight
+  // has been answered, the host frees the holding claim, and no other port's snoop on the line may reach
+  // the fabric (the model's check in fabric_snoop). Each port has one pulse per round, since a pulse also
+  // ends the slots of its port's earlier snoops that wait to be sent again.
+  task automatic stale_hit_port(int n, bit [45:0] line, int delay);
+    snoop_rec taken;
+    int known;
+    int limit;
+    // Set at each call: the simulator keeps a class handle local of a waiting task from one call to the next
+    taken = null;
+    known = model.snoops_by_line[line].size();
+    limit = cycle + 200;
+    knobs.snoop_requests[n].push_back(line);
+    while (taken == null && cycle < limit) begin
+      @(posedge core_clk);
+      foreach (model.snoops_by_line[line][i]) begin
+        if (i >= known && model.snoops_by_line[line][i].port == n) taken = model.snoops_by_line[line][i];
+      end
+    end
+    if (taken == null) begin
+      model.error(n, now_ps(), $sformatf("stale hit phase: snoop on line %h not taken on lnk_snp within 200 cycles", line));
+      return;
+    end
+    wait_cycles(delay);
+    link_pulse(n);
+    taken.set_held_at_link_reset = 1;
+  endtask
+
+  task automatic stale_hit_phase(int claimer, int rounds);
+    bit [45:0] line;
+    snoop_rec claim;
+    int limit;
+    int step = 0;
+    for (int round = 0; round < rounds; round++) begin
+      line = unclaimed_line();
+      knobs.host_delay_for_line[line].push_back(100000);
+      knobs.snoop_requests[claimer].push_back(line);
+      wait_fabric_snoop(line, claimer, claim);
+      if (claim == null) return;
+      for (int n = 0; n < PORTS; n++) begin
+        if (n == claimer) continue;
+        stale_hit_port(n, line, step);
+        step++;
+      end
+
+      // Every claim in flight at a pulse has been answered long before the holding claim is freed
+      wait_cycles(100);
+      foreach (host_queue[claimer][i]) begin
+        if (host_queue[claimer][i].snoop == claim) host_queue[claimer][i].due = cycle + 1;
+      end
+      limit = cycle + 400;
+      while (claim.device_ps < 0 && cycle < limit) @(posedge core_clk);
+      if (claim.device_ps < 0) model.error(claimer, now_ps(), $sformatf("holding claim on line %h not answered on lnk_srsp within 400 cycles of its release", line));
+      wait_cycles(200);
+    end
+    $display("NOTE stale hit phase: %0d snoops on lines held by port %0d ended by link pulses 0 to %0d cycles after they were taken", step, claimer, step - 1);
+  endtask
+
   task automatic test_link_reset();
     fill_hot_lines(64, -1);
     for (int n = 0; n < PORTS; n++) begin
@@ -1454,6 +1519,11 @@ module uwt_tb;
     // Link resets between two link clock edges
     link_edge_phase(0);
     link_edge_phase(5);
+    drain(2500);
+    audit();
+
+    // Claims answered hit across a short link pulse
+    stale_hit_phase(7, 8);
     drain(2500);
     audit();
   endtask
