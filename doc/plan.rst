@@ -703,6 +703,10 @@ A repeat is due within about 40 cycles of the free, takes its turn within 128 an
 The bench cannot count the repeats sent while one is due, because it sees only the top's pins and sign-off refuses a bench that reaches inside the design.
 While the RTL chose claims lowest slot first and ahead of looks, the phase failed with 290 cycles for a snoop and 554 for a completion (sign-off bench run bench_top).
 With the repeat turns (commits c0aedde and 90a8725, merged with the bench in 8bb175f) it passes, with at most 42 cycles for a snoop and 38 for a completion in run signoff_mut_s15.
+The ``link_reset`` run ends with claims answered hit across a short link reset.
+Port 7 holds a line's set with a claim that the host does not answer, and ports 0 to 6 in turn each take a snoop on the line and then a link pulse that the port's core side sees as two cycles of reset, 0 to 55 cycles after the snoop is taken over the eight rounds, so that some pulses fall inside a claim's flight.
+Once the host frees port 7's claim, none of these snoops may reach the fabric, since a claim in flight at a link reset that is answered ``hit`` is not sent again (``tests/cases/link_pulse_stale_hit.txt``).
+A snoop slot that sends such a claim again once the reset has ended fails the run with 7 to 9 stale snoops on the fabric over seeds 1 to 6 (``runs/stale_hit_s19.rst``).
 The ``workload`` run ends on its functional checks and prints its write rate, which sign-off's goals check judges (see "Throughput").
 Three counterexamples of the protocol models are replayed from the pins as phases of existing runs.
 The core reset after a claim, with a write to the claimed set as the bank's first request, is a phase of ``core_reset``, and both link resets with requests in flight are phases of ``latency``, whose link clocks run at the core clock's rate.

@@ -889,3 +889,36 @@ DRC and routing do not exist yet at this stage.
      - none
      - 11,700 (sign-off's cell area)
      - layout_s18.rst
+   * - stale_hit_s19
+     - f64158f
+     - uwt_top
+     - bench built by Verilator 5.046 outside sign-off, ``test=link_reset`` with seeds 1 to 6 on the committed RTL (all pass) and on a copy of the snoop slots that sends a claim answered hit after a link reset again (all fail, 7 to 9 stale snoops on the fabric)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stale_hit_s19.rst
+   * - signoff_s19_top_function
+     - f64158f
+     - uwt_top
+     - sign-off's function groups (``--only lock,design,bench,coverage,mutants``): 23 of 23 bench items, 100% lines and branches, mutants 29 of 30 and 20 of 20 in control logic
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stale_hit_s19.rst
+   * - signoff_s19_port_function
+     - f64158f
+     - uwt_port
+     - sign-off's function groups (``--only lock,design,bench,coverage,mutants``): 16 of 16 bench items, 100% lines and branches, mutants 30 of 30 and 19 of 20 in control logic
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stale_hit_s19.rst

@@ -51,7 +51,7 @@ Closed, with the layouts of the runs above:
 
 - the Interface specification, the plan, the review table, the integration notes and the two protocol models (`make model`)
 - the RTL of both levels at full size, frozen at 6a7cacd with seven later changes whose reasons the plan gives ("RTL freeze"), the last three (6cb3c06, 6cb935c, ed5df66) for readies at a reset's first edge and for writes lost, or a lost head never declared, behind plane 0 packets
-- the testbench and its reference model, whose twelve runs pass on their functional checks, with coverage and mutants above their bars; its reset and configuration runs hold items valid across a reset's first edge, put configuration packets inside two-plane write streams and put a read behind one to four writes on plane 0 while the port's head is lost; each of these phases failed on the RTL before the change that it tests
+- the testbench and its reference model, whose twelve runs pass on their functional checks, with coverage and mutants above their bars; its reset and configuration runs hold items valid across a reset's first edge, put configuration packets inside two-plane write streams and put a read behind one to four writes on plane 0 while the port's head is lost; each of these phases failed on the RTL before the change that it tests; the link reset run ends with snoops whose claims are answered `hit` across link pulses, none of which may reach the fabric, and it fails on a copy of the snoop slots that sends such a claim again after the reset (`runs/stale_hit_s19.rst`)
 - the constraints of both modes, with the link budgets counted from the clock's edge at each level's pin
 - scan insertion and stitching at both levels, the partitions' chain 3 ending on `core_clk` flops after a lockup latch
 - the partition on the present RTL: routing, an ECO that routes every net again (0 router violations), a late Vt pass, a final stage that removes router patches within spacing of a supply shape (with a listed replacement where a patch closed a gap), fill, GDS and views whose abstract passes a pin-access check where the top places it; SIGNOFF PASS (signoff_port_9)
@@ -65,6 +65,7 @@ Open, with every miss in `signoff/pending`:
 - `core_clk` misses 600 ps and 100 ps across the levels, routed and flat: the registers of both levels lie within 457.3 to 606.3 ps at SS (149.0 ps skew), the top's 506.3 to 606.3 ps against the tree stage's estimate of 507.5 to 573.5 ps. The macro clock pins and the FF corner meet their targets.
 - Six ready flops per partition (`fab_srsp_ready` among them, which the trace counts as a reset copy) and 32 in the top's fabric stage, which clear asynchronously with their synchronized reset or a reset copy, are off the scan chains by design, since the kit has no scan flop with an asynchronous reset; scan does not test them.
 - The bench watches only the top's pins, so the partition's own fabric-side readies at a reset's first edge are not observed; the top's fabric stage, which the same reset clears, stands in front of them.
+- In the bench's simulator (Verilator 5.046), a class-handle local of a task that waits, called again from a loop in another task, keeps its value from the previous call instead of starting at null (`runs/stale_hit_s19.rst`). The link reset run's stale hit phase sets its handle at each call. `owner_slot_phase` of `test=holds`, called up to four times per offset, reads two such handles (`completion`, `later`) before it sets them in some branches, so an attempt can judge the completion of an earlier attempt; this is not mended. The same simulator shares the index between two calls, at the same time, of a task that waits on `lnk_clk[n]`; no run of the bench makes such calls (the stale hit phase pulses its ports one after the other).
 - The write rate reaches 977 per mille against 980. Three attempts missed it (credits and spine buffer, rebid priority, a second bid per port), and closing it needs two answers per port per cycle or more banks. Sign-off's goal judges the rate.
 - The main routes leave one M3 fault or so between a signal shape and a rail-to-strap via stack (`runs/port_m3_spacing.rst`; route_top_11's route stage left one, against VSS). The ECO's reroute of every net cleared them at both levels, and the final stage removes router patches that come within spacing of a supply shape, but the cause in the grid is not removed.
 - The supply patch step's one replacement patch is written for the partition's present route (net `_14001_`); a new route that leaves the named patch elsewhere stops the final stage (`FLW-0243`) until the list is brought up to date.
